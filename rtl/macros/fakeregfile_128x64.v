@@ -1,0 +1,35 @@
+// ============================================================================
+// fakeregfile_128x64.v  Behavioural model of the 128x64 1R1W macro
+// ============================================================================
+
+// Simulation only. Read data is registered and valid after the rclk edge that
+// samples raddr_in. A wmask bit of 1 writes that bit. With both clocks tied
+// together, a read and a write of one address in the same cycle return the
+// old word.
+module fakeregfile_128x64 (
+    input  wire        rclk,
+    input  wire        wclk,
+    output reg  [63:0] rdata_out,
+    input  wire        wen_in,
+    input  wire        ren_in,
+    input  wire [6:0]  raddr_in,
+    input  wire [6:0]  waddr_in,
+    input  wire [63:0] wdata_in,
+    input  wire [63:0] wmask_in
+);
+
+    reg [63:0] memory [0:127];
+
+    always @(posedge wclk) begin
+        if (wen_in) begin
+            memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+        end
+    end
+
+    always @(posedge rclk) begin
+        if (ren_in) begin
+            rdata_out <= memory[raddr_in];
+        end
+    end
+
+endmodule
