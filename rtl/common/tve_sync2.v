@@ -1,0 +1,23 @@
+// ============================================================================
+// tve_sync2.v  Two-flop synchroniser
+// ============================================================================
+
+module tve_sync2 #(
+    parameter WIDTH = 1
+) (
+    input  wire             clk,
+    input  wire [WIDTH-1:0] data_in,
+    output wire [WIDTH-1:0] data_out
+);
+
+    reg [WIDTH-1:0] stage1;
+    reg [WIDTH-1:0] stage2;
+
+    always @(posedge clk) begin
+        stage1 <= data_in;
+        stage2 <= stage1;
+    end
+
+    assign data_out = stage2;
+
+endmodule
