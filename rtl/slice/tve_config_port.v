@@ -8,9 +8,10 @@ module tve_config_port #(
 ) (
     input  wire              clk,
     input  wire              reset,
+    input  wire              reset_next,
 
     input  wire              key_valid,
-    output wire              key_ready,
+    output reg               key_ready,
     input  wire              key_commit,
     input  wire [6:0]        key_domain,
     input  wire [4:0]        key_round,
@@ -33,59 +34,104 @@ module tve_config_port #(
 );
 
     // ------------------------------------------------------------------------
+    // Port register
+    // ------------------------------------------------------------------------
+
+    reg        input_valid;
+    reg        input_commit;
+    reg [6:0]  input_domain;
+    reg [4:0]  input_round;
+    reg [31:0] input_data;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            input_valid <= 1'b0;
+        end else begin
+            input_valid <= key_valid & key_ready;
+        end
+    end
+
+    always @(posedge clk) begin
+        input_commit <= key_commit;
+        input_domain <= key_domain;
+        input_round  <= key_round;
+        input_data   <= key_data;
+    end
+
+    // ------------------------------------------------------------------------
     // Key queue
     // ------------------------------------------------------------------------
 
-    reg        queue_commit [0:QUEUE_DEPTH-1];
-    reg [6:0]  queue_domain [0:QUEUE_DEPTH-1];
-    reg [4:0]  queue_round  [0:QUEUE_DEPTH-1];
-    reg [31:0] queue_data   [0:QUEUE_DEPTH-1];
+    // Entry 0 is the head, so the write address and data reach the sixteen
+    // memories straight from registers. A pop moves every entry down by one,
+    // and a push fills the first free entry after that move.
+    localparam WIDTH = 45;
 
-    reg [1:0]  head;
-    reg [1:0]  tail;
-    reg [2:0]  count;
+    reg  [WIDTH*QUEUE_DEPTH-1:0] queue;
+    reg  [2:0]                   count;
 
-    wire       push;
-    wire       pop;
-    wire       head_valid;
-    wire       head_commit;
-    wire [6:0] head_domain;
-    wire [4:0] head_round;
+    wire             push;
+    wire             pop;
+    wire [2:0]       fill_index;
+    wire [WIDTH-1:0] head_entry;
+    wire             head_valid;
+    wire             head_commit;
+    wire [6:0]       head_domain;
+    wire [4:0]       head_round;
+    wire [31:0]      head_data;
 
-    assign key_ready  = ~reset & (count != QUEUE_DEPTH);
-    assign push       = key_valid & key_ready;
-    assign head_valid = (count != 3'd0);
+    assign push       = input_valid;
+    assign fill_index = pop ? (count - 3'd1) : count;
 
-    assign head_commit = queue_commit[head];
-    assign head_domain = queue_domain[head];
-    assign head_round  = queue_round[head];
+    assign head_entry  = queue[WIDTH-1:0];
+    assign head_valid  = (count != 3'd0);
+    assign head_commit = head_entry[44];
+    assign head_domain = head_entry[43:37];
+    assign head_round  = head_entry[36:32];
+    assign head_data   = head_entry[31:0];
+
+    integer entry;
 
     always @(posedge clk) begin
-        if (push) begin
-            queue_commit[tail] <= key_commit;
-            queue_domain[tail] <= key_domain;
-            queue_round[tail]  <= key_round;
-            queue_data[tail]   <= key_data;
+        for (entry = 0; entry < QUEUE_DEPTH; entry = entry + 1) begin
+            if (push && fill_index == entry[2:0]) begin
+                queue[WIDTH*entry +: WIDTH] <= {input_commit, input_domain, input_round, input_data};
+            end else if (pop && entry < QUEUE_DEPTH - 1) begin
+                queue[WIDTH*entry +: WIDTH] <= queue[WIDTH*(entry+1) +: WIDTH];
+            end
         end
     end
 
     always @(posedge clk) begin
         if (reset) begin
-            head  <= 2'd0;
-            tail  <= 2'd0;
             count <= 3'd0;
+        end else if (push && !pop) begin
+            count <= count + 3'd1;
+        end else if (!push && pop) begin
+            count <= count - 3'd1;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Registered ready
+    // ------------------------------------------------------------------------
+
+    // A command accepted at the port is pushed one edge later, so ready is
+    // an almost-full flag. It stays high only while the queue after this
+    // edge, plus one command for the port register if ready is high now,
+    // leaves room for one more. Ready is low in every cycle in which the
+    // slice's own reset is high.
+    wire [2:0] count_next;
+    wire [2:0] count_bound;
+
+    assign count_next  = count + {2'b00, push} - {2'b00, pop};
+    assign count_bound = count_next + {2'b00, key_ready};
+
+    always @(posedge clk) begin
+        if (reset_next) begin
+            key_ready <= 1'b0;
         end else begin
-            if (push) begin
-                tail <= tail + 2'd1;
-            end
-            if (pop) begin
-                head <= head + 2'd1;
-            end
-            if (push && !pop) begin
-                count <= count + 3'd1;
-            end else if (!push && pop) begin
-                count <= count - 3'd1;
-            end
+            key_ready <= (count_bound < QUEUE_DEPTH);
         end
     end
 
@@ -100,7 +146,7 @@ module tve_config_port #(
 
     wire open_request;
 
-    assign open_request = push & ~key_commit & (~window_open | commit_apply);
+    assign open_request = push & ~input_commit & (~window_open | commit_apply);
 
     always @(posedge clk) begin
         if (reset) begin
@@ -111,7 +157,7 @@ module tve_config_port #(
         end else begin
             if (open_request) begin
                 window_open   <= 1'b1;
-                window_domain <= key_domain;
+                window_domain <= input_domain;
             end else if (commit_apply) begin
                 window_open <= 1'b0;
             end
@@ -144,7 +190,7 @@ module tve_config_port #(
     endgenerate
 
     assign write_address = {head_round[4], head_domain};
-    assign write_data    = queue_data[head];
+    assign write_data    = head_data;
 
     // ------------------------------------------------------------------------
     // Injection skip

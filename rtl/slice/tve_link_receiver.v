@@ -31,6 +31,27 @@ module tve_link_receiver #(
 );
 
     // ------------------------------------------------------------------------
+    // Port register
+    // ------------------------------------------------------------------------
+
+    // The valid bit is kept in one copy for each beat store and one for the
+    // counters and the side table, so no copy drives more than six entries.
+    reg [4:0]  beat_valid;
+    reg [45:0] beat;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            beat_valid <= 5'b00000;
+        end else begin
+            beat_valid <= {5{dispatch_valid}};
+        end
+    end
+
+    always @(posedge clk) begin
+        beat <= dispatch_beat;
+    end
+
+    // ------------------------------------------------------------------------
     // Inject buffer storage
     // ------------------------------------------------------------------------
 
@@ -58,22 +79,22 @@ module tve_link_receiver #(
     wire       first_beat;
     wire       last_beat;
 
-    assign first_beat  = dispatch_valid & (receive_beat == 2'd0);
-    assign last_beat   = dispatch_valid & (receive_beat == 2'd3);
+    assign first_beat  = beat_valid[4] & (receive_beat == 2'd0);
+    assign last_beat   = beat_valid[4] & (receive_beat == 2'd3);
     assign write_entry = (receive_beat == 2'd0) ? tail : receive_entry;
 
     always @(posedge clk) begin
-        if (dispatch_valid && receive_beat == 2'd0) begin
-            beat0_store[write_entry] <= dispatch_beat;
+        if (beat_valid[0] && receive_beat == 2'd0) begin
+            beat0_store[write_entry] <= beat;
         end
-        if (dispatch_valid && receive_beat == 2'd1) begin
-            beat1_store[write_entry] <= dispatch_beat;
+        if (beat_valid[1] && receive_beat == 2'd1) begin
+            beat1_store[write_entry] <= beat;
         end
-        if (dispatch_valid && receive_beat == 2'd2) begin
-            beat2_store[write_entry] <= dispatch_beat;
+        if (beat_valid[2] && receive_beat == 2'd2) begin
+            beat2_store[write_entry] <= beat;
         end
-        if (dispatch_valid && receive_beat == 2'd3) begin
-            beat3_store[write_entry] <= dispatch_beat;
+        if (beat_valid[3] && receive_beat == 2'd3) begin
+            beat3_store[write_entry] <= beat;
         end
     end
 
@@ -103,7 +124,7 @@ module tve_link_receiver #(
             receive_injected <= 1'b0;
             receive_slot     <= 5'd0;
         end else begin
-            if (dispatch_valid) begin
+            if (beat_valid[4]) begin
                 receive_beat <= receive_beat + 2'd1;
             end
             if (first_beat) begin
@@ -157,7 +178,7 @@ module tve_link_receiver #(
     wire [3:0] direct;
     wire       direct_enable;
 
-    assign direct_enable = dispatch_valid & (receive_injected | inject_partial);
+    assign direct_enable = beat_valid[4] & (receive_injected | inject_partial);
 
     assign stored[0] = 1'b1;
     assign stored[1] = ~head_partial | (receive_beat > 2'd1);
@@ -179,8 +200,8 @@ module tve_link_receiver #(
     assign table_index3 = receive_injected ? receive_slot : inject_slot;
 
     assign table_data0 = {head_beat[45:38], head_beat[30:0]};
-    assign table_data1 = direct[1] ? dispatch_beat : beat1_store[head];
-    assign table_data2 = direct[2] ? dispatch_beat : beat2_store[head];
-    assign table_data3 = direct[3] ? dispatch_beat : beat3_store[head];
+    assign table_data1 = direct[1] ? beat : beat1_store[head];
+    assign table_data2 = direct[2] ? beat : beat2_store[head];
+    assign table_data3 = direct[3] ? beat : beat3_store[head];
 
 endmodule

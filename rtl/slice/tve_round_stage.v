@@ -89,16 +89,35 @@ module tve_round_stage (
 
     assign key_state = key_state_q;
 
+    // X1 ^ X2 ^ X3 comes from registers and is ready long before the round
+    // key, so only one XOR and the nibble decode follow the memory.
+    wire [31:0] word_mix;
     wire [31:0] key_mix;
+    wire [63:0] decoded_high;
+    wire [63:0] decoded_low;
 
-    assign key_mix = round_key ^ (key_state_selected[95:64] ^ key_state_selected[63:32] ^ key_state_selected[31:0]);
+    assign word_mix = key_state_selected[95:64] ^ key_state_selected[63:32] ^ key_state_selected[31:0];
+    assign key_mix  = round_key ^ word_mix;
+
+    genvar byte_index;
+    generate
+        for (byte_index = 0; byte_index < 4; byte_index = byte_index + 1) begin : u_decode
+            tve_sm4_sbox_decode u_lines (
+                .in_byte    (key_mix[8*byte_index +: 8]),
+                .high_lines (decoded_high[16*byte_index +: 16]),
+                .low_lines  (decoded_low[16*byte_index +: 16])
+            );
+        end
+    endgenerate
 
     // ------------------------------------------------------------------------
     // Substitution cycle
     // ------------------------------------------------------------------------
 
     reg [127:0] round_state;
-    reg [31:0]  round_input;
+    reg [63:0]  round_high;
+    reg [63:0]  round_low;
+    reg [63:0]  round_low_upper;
 
     wire        key_marked;
 
@@ -119,19 +138,21 @@ module tve_round_stage (
     end
 
     always @(posedge clk) begin
-        round_state <= key_state_selected;
-        round_input <= key_mix;
+        round_state     <= key_state_selected;
+        round_high      <= decoded_high;
+        round_low       <= decoded_low;
+        round_low_upper <= decoded_low;
     end
 
     wire [31:0] substituted;
     wire [31:0] new_word;
 
-    genvar byte_index;
     generate
         for (byte_index = 0; byte_index < 4; byte_index = byte_index + 1) begin : u_sbox
             tve_sm4_sbox u_table (
-                .in_byte  (round_input[8*byte_index +: 8]),
-                .out_byte (substituted[8*byte_index +: 8])
+                .high_lines (round_high[16*byte_index +: 16]),
+                .low_lines  ({round_low_upper[16*byte_index +: 16], round_low[16*byte_index +: 16]}),
+                .out_byte   (substituted[8*byte_index +: 8])
             );
         end
     endgenerate

@@ -43,10 +43,15 @@ module tve_slice #(
     // Reset
     // ------------------------------------------------------------------------
 
-    reg reset;
+    // reset_next is the value that reset takes at the next edge. It clears
+    // config_key_ready at that edge, so ready is never high while reset is.
+    reg  reset;
+    wire reset_next;
+
+    assign reset_next = ~core_rst_n;
 
     always @(posedge core_clk) begin
-        reset <= ~core_rst_n;
+        reset <= reset_next;
     end
 
     // Chains are stitched after placement.
@@ -54,6 +59,34 @@ module tve_slice #(
 
     assign scan_out       = 1'b0;
     assign unused_scan_in = scan_in;
+
+    // ------------------------------------------------------------------------
+    // Port registers
+    // ------------------------------------------------------------------------
+
+    // Dispatch beats are registered in the link receiver and key commands
+    // in the config port, beside their handshakes.
+    reg        epoch_valid;
+    reg [6:0]  epoch_domain;
+    reg [11:0] epoch_value;
+    reg [2:0]  epoch_ceiling;
+    reg        replay_credit;
+
+    always @(posedge core_clk) begin
+        if (reset) begin
+            epoch_valid   <= 1'b0;
+            replay_credit <= 1'b0;
+        end else begin
+            epoch_valid   <= config_epoch_valid;
+            replay_credit <= return_credit;
+        end
+    end
+
+    always @(posedge core_clk) begin
+        epoch_domain  <= config_epoch_domain;
+        epoch_value   <= config_epoch_value;
+        epoch_ceiling <= config_epoch_ceiling;
+    end
 
     // ------------------------------------------------------------------------
     // Interconnect
@@ -267,6 +300,7 @@ module tve_slice #(
     ) u_config_port (
         .clk           (core_clk),
         .reset         (reset),
+        .reset_next    (reset_next),
         .key_valid     (config_key_valid),
         .key_ready     (config_key_ready),
         .key_commit    (config_key_commit),
@@ -300,10 +334,10 @@ module tve_slice #(
         .finish_domain (exit_domain[7*STAGES-1 -: 7]),
         .entry         (entry),
         .computed_tag  (key_state[31:0]),
-        .epoch_valid   (config_epoch_valid),
-        .epoch_domain  (config_epoch_domain),
-        .epoch_value   (config_epoch_value),
-        .epoch_ceiling (config_epoch_ceiling),
+        .epoch_valid   (epoch_valid),
+        .epoch_domain  (epoch_domain),
+        .epoch_value   (epoch_value),
+        .epoch_ceiling (epoch_ceiling),
         .commit_apply  (commit_apply),
         .commit_domain (commit_domain),
         .verdict_valid (verdict_valid),
@@ -325,7 +359,7 @@ module tve_slice #(
         .replay_domain (exit_domain[7*STAGES-1 -: 7]),
         .entry         (entry),
         .replay_ready  (replay_ready),
-        .return_credit (return_credit),
+        .return_credit (replay_credit),
         .return_valid  (return_valid),
         .return_kind   (return_kind),
         .return_beat   (return_beat)

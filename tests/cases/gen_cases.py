@@ -193,6 +193,12 @@ def render_epochs():
     return "".join(lines)
 
 
+def render_sbox_table():
+    lines = [HEADER, "// SM4 S-box, one output byte per input byte 0x00 to 0xff\n"]
+    lines += [f"{value:02x}\n" for value in m.SBOX]
+    return "".join(lines)
+
+
 def render_tag_vectors(a1):
     states = configured_states()
     stepping = "A1" if a1 else "A0"
@@ -215,6 +221,7 @@ def render_all():
         "sm4_vectors.hex": render_sm4_vectors(),
         "round_keys.hex": render_round_keys(),
         "epochs.hex": render_epochs(),
+        "sbox_table.hex": render_sbox_table(),
         "tag_vectors.hex": render_tag_vectors(a1=False),
         "tag_vectors_a1.hex": render_tag_vectors(a1=True),
     }
