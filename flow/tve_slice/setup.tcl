@@ -1,0 +1,42 @@
+# ============================================================================
+# setup.tcl  Slice settings by stage
+# ============================================================================
+
+set block_lefs {}
+set block_libs {}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+set utilisation        0.62
+set top_routing_layer  M6
+
+# The slice's height is set by the top: four slices and three channels fill
+# 0.8 of a die twice as wide as tall, above the band.
+set band_height        21.6
+set channel_width      10.8
+
+set memory_gap         4.32
+set macro_halo         1.0
+set tap_distance       25
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set place_density      0.65
+set spare_pitch        28.0
+
+# Groups beside the verdict unit, for the zero-length write check of A1
+proc spare_extra_sites {} {
+    return [list [unit_centre u_verdict_unit.]]
+}
+
+# One chain on core_clk, stitched by place
+proc stitch_scan_chains {} {
+    stitch_chain [scan_flops_by_place core_clk 5.4] scan_in scan_out
+}
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+set hold_margin        5

@@ -1,0 +1,10 @@
+# ============================================================================
+# clock.tcl  Top core and ring clock trees
+# ============================================================================
+
+# core_clk reaches the top's registers, memories and the four slices, whose
+# views carry their own insertion delay; ring_clk reaches the ring stop and
+# the ring side of the crossings. Skew is held to what the port registers
+# may have against the mean.
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+    -max_skew 30 -sink_clustering_size 24 -sink_clustering_max_diameter 40

@@ -1,0 +1,57 @@
+# ============================================================================
+# setup.tcl  Top settings by stage
+# ============================================================================
+
+set block_lefs [list $root/build/tve_slice/views/tve_slice.lef]
+set block_libs [list $root/build/tve_slice/views/tve_slice_CORNER.lib]
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+set top_routing_layer  M7
+
+# The slice outline assumes the same band and channel.
+set band_height        21.6
+set channel_width      10.8
+
+set memory_gap         4.32
+set macro_halo         1.0
+set slice_halo         1.0
+set tap_distance       25
+
+# Feed straps on M8 and M9, one pair at most 35 um apart per rail
+set feed_pitch         32.4
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set place_density      0.60
+set spare_pitch        28.0
+
+# Groups beside the register block, for the sticky stale-epoch bit of A1
+proc spare_extra_sites {} {
+    return [list [unit_centre u_control.u_reg_block.]]
+}
+
+# Chains 0 to 3 run inside the slices and come out here; 4 takes the top's
+# core_clk flops and 5 its ring_clk flops.
+proc stitch_scan_chains {} {
+    set block [ord::get_db_block]
+    for {set i 0} {$i < 4} {incr i} {
+        set slice_out [[$block findInst u_slice$i] findITerm scan_out]
+        set net [$slice_out getNet]
+        if {$net eq "NULL"} {
+            set net [odb::dbNet_create $block "slice${i}_scan_out"]
+            $slice_out connect $net
+        }
+        drive_port "scan_out\[$i\]" $net
+        puts "scan: chain $i through u_slice$i"
+    }
+    stitch_chain [scan_flops_by_place core_clk 5.4] {scan_in[4]} {scan_out[4]}
+    stitch_chain [scan_flops_by_place ring_clk 5.4] {scan_in[5]} {scan_out[5]}
+}
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+set hold_margin        5
