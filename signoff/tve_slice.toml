@@ -1,0 +1,56 @@
+# ============================================================================
+# tve_slice.toml  Sign-off configuration of the slice partition
+# ============================================================================
+include = "signoff/tve_slice.limits.toml"
+design = "designs/tve_slice.json"
+patience = 3
+
+[files]
+synth = "build/tve_slice/1_synth.v"
+def   = "build/tve_slice/6_final.def"
+gds   = "build/tve_slice/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/tve_slice.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/tve_slice.sdc"]
+
+# ----------------------------------------------------------------------------
+# Memories
+# ----------------------------------------------------------------------------
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["rtl/macros/fakeram7_256x32.v"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.v"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_out"]
+stage  = "layout"
+reason = "scan chains are stitched by location after global placement"
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+# Inputs leave top registers in the band and get the request port's share;
+# outputs cross the band into the top's staging registers and get the verdict
+# port's share (derived in doc/plan.rst).
+[[timing.port]]
+name      = "*"
+modes     = ["func", "shift"]
+input_ns  = [0.0, 0.270]
+output_ns = [0.0, 0.340]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 2.0
