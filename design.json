@@ -96,7 +96,8 @@
   "macros": [
     "fakeram7_256x32",
     "fakeregfile_128x64",
-    "fakeregfile_32x46"
+    "fakeregfile_32x46",
+    "tve_slice"
   ],
   "platform": "asap7",
   "flow": {
