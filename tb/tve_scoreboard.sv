@@ -1,0 +1,275 @@
+// ----------------------------------------------------------------------------
+// tve_scoreboard.sv    Verdict order and code checks
+// ----------------------------------------------------------------------------
+
+module tve_scoreboard
+  import tve_tb_pkg::*;
+(
+  input  logic         core_clk,
+  input  logic         core_rst_n,
+  input  longint       cycle,
+  input  logic         req_valid,
+  input  logic         req_ready,
+  input  logic [191:0] req_data,
+  input  logic         verdict_valid,
+  input  logic         verdict_ready,
+  input  logic [199:0] verdict_data
+);
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // --------------------------------------------------------------------------
+  // Model state
+  // --------------------------------------------------------------------------
+
+  // 11 cycles from the sampling edge, plus one either side for the
+  // uncertain order of simultaneous core and ring edges
+  localparam longint KILL_BOUND = 13;
+
+  change_t       history [128][$];
+  logic [191:0]  expected_request [$];
+  longint        expected_accept [$];
+
+  logic          presenting;
+  longint        present_since;
+  logic          reset_seen;
+
+  longint        accepted_requests;
+  longint        accepted_verdicts;
+  longint        released_since_reset;
+  longint        flushed;
+  longint        max_latency;
+  longint        code_count [256];
+  logic [7:0]    exact_bits_seen;
+  logic          verbose;
+
+  initial begin
+    presenting           = 1'b0;
+    present_since        = 0;
+    reset_seen           = 1'b0;
+    accepted_requests    = 0;
+    accepted_verdicts    = 0;
+    released_since_reset = 0;
+    flushed              = 0;
+    max_latency          = 0;
+    exact_bits_seen      = 8'h00;
+    verbose              = 1'b0;
+    foreach (code_count[i])
+      code_count[i] = 0;
+  end
+
+  int failures = 0;
+
+  task automatic fail(input string message);
+    failures++;
+    $display("BENCH FAIL: scoreboard: %s (cycle %0d)", message, cycle);
+    $error("scoreboard: %s", message);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Domain history
+  // --------------------------------------------------------------------------
+
+  function automatic domain_state_t latest(input int domain);
+    if (history[domain].size() == 0)
+      return '0;
+    return history[domain][history[domain].size() - 1].state;
+  endfunction
+
+  task automatic change_start(input int domain, input logic is_epoch, input domain_state_t state);
+    change_t entry;
+    entry.is_epoch = is_epoch;
+    entry.t_start  = cycle;
+    entry.t_open   = NEVER;
+    entry.t_end    = NEVER;
+    entry.state    = state;
+    history[domain].push_back(entry);
+  endtask
+
+  task automatic change_open(input int domain);
+    for (int i = history[domain].size() - 1; i >= 0; i--) begin
+      if (!history[domain][i].is_epoch && history[domain][i].t_end == NEVER) begin
+        if (history[domain][i].t_open == NEVER)
+          history[domain][i].t_open = cycle;
+        return;
+      end
+    end
+  endtask
+
+  // An epoch write that started inside another change's window ends after it,
+  // so the record is looked up by kind rather than taken from the back.
+  task automatic change_end(input int domain, input logic is_epoch);
+    for (int i = history[domain].size() - 1; i >= 0; i--) begin
+      if (history[domain][i].is_epoch == is_epoch && history[domain][i].t_end == NEVER) begin
+        history[domain][i].t_end = cycle;
+        if (history[domain][i].t_open == NEVER)
+          history[domain][i].t_open = cycle;
+        return;
+      end
+    end
+    fail($sformatf("no open change of domain %0d to end", domain));
+  endtask
+
+  // An epoch write's times follow from the ring edge that sampled its last
+  // beat: it may kill requests accepted up to 13 cycles later and must have
+  // killed every earlier one whose verdict is first presented after that.
+  task automatic epoch_sampled(input int domain, input longint sampled);
+    for (int i = history[domain].size() - 1; i >= 0; i--) begin
+      if (history[domain][i].is_epoch && history[domain][i].t_end == NEVER) begin
+        history[domain][i].t_start = sampled;
+        history[domain][i].t_open  = sampled;
+        history[domain][i].t_end   = sampled + KILL_BOUND;
+        return;
+      end
+    end
+    fail($sformatf("no open epoch write of domain %0d", domain));
+  endtask
+
+  task automatic change_drop(input int domain);
+    void'(history[domain].pop_back());
+  endtask
+
+  task automatic clear_history();
+    foreach (history[d])
+      history[d].delete();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Allowed codes
+  // --------------------------------------------------------------------------
+
+  function automatic longint state_start(input int domain, input int index);
+    if (index < 0)
+      return -NEVER;
+    return history[domain][index].t_start;
+  endfunction
+
+  function automatic longint state_end(input int domain, input int index);
+    change_t next;
+    if (index + 1 >= history[domain].size())
+      return NEVER;
+    next = history[domain][index + 1];
+    return next.is_epoch ? next.t_start : next.t_open;
+  endfunction
+
+  function automatic domain_state_t state_at(input int domain, input int index);
+    if (index < 0)
+      return '0;
+    return history[domain][index].state;
+  endfunction
+
+  // Returns a 256-bit mask of the codes allowed for one verdict.
+  function automatic logic [255:0] allowed_codes(input request_t r, input longint accepted,
+                                                 input longint presented);
+    logic [255:0] mask;
+    logic         must_revoke;
+    int           domain;
+    domain      = int'(r.domain);
+    mask        = '0;
+    must_revoke = 1'b0;
+    for (int i = -1; i < history[domain].size(); i++) begin
+      if (state_start(domain, i) <= presented && state_end(domain, i) >= accepted)
+        mask[verdict_code(r, state_at(domain, i))] = 1'b1;
+      if (i >= 0 && history[domain][i].is_epoch) begin
+        if (history[domain][i].t_start - 1 > accepted && history[domain][i].t_end < presented)
+          must_revoke = 1'b1;
+        if (history[domain][i].t_start <= presented && history[domain][i].t_end >= accepted)
+          mask[CODE_REVOKED] = 1'b1;
+      end
+    end
+    if (must_revoke) begin
+      mask = '0;
+      mask[CODE_REVOKED] = 1'b1;
+    end
+    return mask;
+  endfunction
+
+  function automatic string mask_text(input logic [255:0] mask);
+    string text;
+    text = "";
+    for (int i = 0; i < 256; i++)
+      if (mask[i])
+        text = {text, $sformatf(" %02h", i)};
+    return text;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Port monitor
+  // --------------------------------------------------------------------------
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n)
+      reset_seen <= 1'b1;
+
+    if (req_valid && req_ready) begin
+      expected_request.push_back(req_data);
+      expected_accept.push_back(cycle);
+      accepted_requests <= accepted_requests + 1;
+    end
+
+    if (verdict_valid && !presenting) begin
+      presenting    = 1'b1;
+      present_since = cycle;
+    end
+
+    if (verdict_valid && verdict_ready) begin
+      accepted_verdicts    <= accepted_verdicts + 1;
+      released_since_reset <= released_since_reset + 1;
+      check_verdict(verdict_data);
+      presenting = 1'b0;
+    end
+    else if (!verdict_valid)
+      presenting = 1'b0;
+
+    if (core_rst_n && reset_seen) begin
+      flushed              <= flushed + expected_request.size();
+      released_since_reset <= 0;
+      expected_request.delete();
+      expected_accept.delete();
+      clear_history();
+      presenting = 1'b0;
+      reset_seen <= 1'b0;
+    end
+  end
+
+  task automatic check_verdict(input logic [199:0] data);
+    request_t     r;
+    logic [255:0] mask;
+    longint       accepted;
+    logic [7:0]   code;
+    if (expected_request.size() == 0) begin
+      fail($sformatf("verdict %050h with no request outstanding", data));
+      return;
+    end
+    r        = request_t'(expected_request.pop_front());
+    accepted = expected_accept.pop_front();
+    code     = data[199:192];
+    if (data[191:0] != 192'(r)) begin
+      fail($sformatf("verdict out of order: got request %048h, expected %048h", data[191:0], 192'(r)));
+      return;
+    end
+    mask = allowed_codes(r, accepted, present_since);
+    if (!mask[code])
+      fail($sformatf("domain %0d accepted at %0d presented at %0d: code %02h, allowed%s",
+                     r.domain, accepted, present_since, code, mask_text(mask)));
+    if ($countones(mask) == 1)
+      exact_bits_seen |= code;
+    if (cycle - accepted > max_latency)
+      max_latency = cycle - accepted;
+    code_count[code] = code_count[code] + 1;
+    if (verbose)
+      $display("verdict domain %0d code %02h latency %0d", r.domain, code, cycle - accepted);
+  endtask
+
+  function automatic int outstanding();
+    return expected_request.size();
+  endfunction
+
+  task automatic report_codes();
+    for (int i = 0; i < 256; i++)
+      if (code_count[i] != 0)
+        $display("  code %02h: %0d verdicts", i, code_count[i]);
+  endtask
+
+endmodule
