@@ -5,7 +5,8 @@
 module tve_reset_sync (
     input  wire clk,
     input  wire reset_n_pin,
-    output wire reset
+    output wire reset,
+    output wire reset_next
 );
 
     wire reset_n_synced;
@@ -24,5 +25,8 @@ module tve_reset_sync (
     end
 
     assign reset = reset_out;
+
+    // the value reset takes at the next edge, for duplicate reset flops
+    assign reset_next = ~reset_n_synced;
 
 endmodule

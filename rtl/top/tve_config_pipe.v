@@ -30,7 +30,11 @@ module tve_config_pipe (
     output reg  [6:0]  slice_epoch_domain,
     output reg  [11:0] slice_epoch_value,
     output reg  [2:0]  slice_epoch_ceiling,
-    input  wire [3:0]  slice_close_in
+    input  wire [3:0]  slice_close_in,
+
+    // copy of the second epoch stage for the release stages
+    output reg         east_epoch_valid,
+    output reg  [6:0]  east_epoch_domain
 );
 
     // ------------------------------------------------------------------------
@@ -82,7 +86,10 @@ module tve_config_pipe (
     // ------------------------------------------------------------------------
 
     // The second stage feeds the slices and the revocation match in the same
-    // cycle, so the epoch memories are written no later than the match starts.
+    // cycle. A slice that registers the write and checks a verdict against
+    // the old epoch meanwhile checks a held request, which the match kills.
+    // The release stages compare the bumped domain against five requests
+    // late in their cycle, so they take their own copy of that stage.
     reg        epoch_valid_q;
     reg [6:0]  epoch_domain_q;
     reg [11:0] epoch_value_q;
@@ -92,9 +99,11 @@ module tve_config_pipe (
         if (reset) begin
             epoch_valid_q     <= 1'b0;
             slice_epoch_valid <= 1'b0;
+            east_epoch_valid  <= 1'b0;
         end else begin
             epoch_valid_q     <= epoch_valid;
             slice_epoch_valid <= epoch_valid_q;
+            east_epoch_valid  <= epoch_valid_q;
         end
     end
 
@@ -103,6 +112,7 @@ module tve_config_pipe (
         epoch_value_q       <= epoch_value;
         epoch_ceiling_q     <= epoch_ceiling;
         slice_epoch_domain  <= epoch_domain_q;
+        east_epoch_domain   <= epoch_domain_q;
         slice_epoch_value   <= epoch_value_q;
         slice_epoch_ceiling <= epoch_ceiling_q;
     end

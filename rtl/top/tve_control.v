@@ -9,6 +9,7 @@ module tve_control (
     input  wire        ring_rst_n,
     input  wire        scan_mode,
     output wire        core_reset,
+    output wire        core_reset_next,
 
     // register ring
     input  wire        ring_in_valid,
@@ -39,6 +40,7 @@ module tve_control (
 );
 
     wire        ring_reset;
+    wire        ring_reset_next_unused;
     wire        core_run;
     wire        core_clear;
     wire        ring_run;
@@ -70,13 +72,15 @@ module tve_control (
     tve_reset_sync u_core_reset_sync (
         .clk         (core_clk),
         .reset_n_pin (core_rst_n),
-        .reset       (core_reset)
+        .reset       (core_reset),
+        .reset_next  (core_reset_next)
     );
 
     tve_reset_sync u_ring_reset_sync (
         .clk         (ring_clk),
         .reset_n_pin (ring_rst_n),
-        .reset       (ring_reset)
+        .reset       (ring_reset),
+        .reset_next  (ring_reset_next_unused)
     );
 
     // ------------------------------------------------------------------------

@@ -8,24 +8,19 @@ module tve_distributor (
 
     // new requests
     input  wire         queue_valid,
-    input  wire [183:0] queue_token,
-    input  wire [6:0]   queue_domain,
+    input  wire [183:0] queue_token_held,
+    input  wire         queue_blocked,
     output wire         queue_pop,
 
     // replay queue head
     input  wire         replay_valid,
-    input  wire [183:0] replay_token,
-    input  wire [6:0]   replay_domain,
+    input  wire [183:0] replay_token_held,
+    input  wire         replay_blocked,
     output wire         replay_pop,
 
     // parking into the replay queue
     output wire         park_valid,
-    output wire [183:0] park_token,
     input  wire         park_ready,
-
-    // rekey window
-    input  wire         window_open,
-    input  wire [6:0]   window_domain,
 
     // links, one bit or beat per slice
     input  wire [3:0]   credit_return,
@@ -39,14 +34,12 @@ module tve_distributor (
     // Sources
     // ------------------------------------------------------------------------
 
-    wire replay_blocked;
     wire queue_parks;
     wire replay_ready;
     wire queue_ready;
     wire token_ready;
 
-    assign replay_blocked = window_open & (replay_domain == window_domain);
-    assign queue_parks    = window_open & (queue_domain == window_domain);
+    assign queue_parks    = queue_blocked;
     assign replay_ready   = replay_valid & ~replay_blocked;
     assign queue_ready    = queue_valid & ~queue_parks;
     assign token_ready    = replay_ready | queue_ready;
@@ -67,7 +60,6 @@ module tve_distributor (
     wire [1:0]   choice;
     wire         dispatch;
     wire [3:0]   load;
-    wire [183:0] dispatch_token;
 
     genvar g;
     generate
@@ -102,11 +94,9 @@ module tve_distributor (
     assign choice         = pointer + offset;
     assign dispatch       = token_ready & (candidate != 4'h0);
     assign load           = {4{dispatch}} & (4'h1 << choice);
-    assign dispatch_token = replay_ready ? replay_token : queue_token;
 
     assign replay_pop = dispatch & replay_ready;
     assign park_valid = queue_valid & queue_parks;
-    assign park_token = queue_token;
     assign queue_pop  = (dispatch & ~replay_ready & queue_ready) | (park_valid & park_ready);
 
     always @(posedge clk) begin
@@ -118,15 +108,17 @@ module tve_distributor (
     end
 
     // ------------------------------------------------------------------------
-    // Credits and beat serialisers
+    // Dispatch register
     // ------------------------------------------------------------------------
 
-    // A link takes its next token in the cycle that sends beat 3 of the
-    // previous one, so the four beats of every token are consecutive.
-    // The credit is taken one cycle after the load, off the load's fan-out;
-    // the link stays busy for three more cycles, so no choice sees the
-    // count before it is taken.
-    reg [3:0] loaded;
+    // The decision is registered before it reaches the serialisers, so the
+    // choice drives a few flops instead of the 736 shift-register selects.
+    // The token is taken in the next cycle from the source's held read
+    // pointer. The serialisers run one cycle behind the decision-side link
+    // state (active, remaining), which is what the next choice reads.
+    reg  [3:0]   loaded;
+    reg          loaded_replay;
+    wire [183:0] loaded_token;
 
     always @(posedge clk) begin
         if (reset) begin
@@ -135,6 +127,23 @@ module tve_distributor (
             loaded <= load;
         end
     end
+
+    always @(posedge clk) begin
+        loaded_replay <= replay_ready;
+    end
+
+    assign loaded_token = loaded_replay ? replay_token_held : queue_token_held;
+
+    // ------------------------------------------------------------------------
+    // Credits and beat serialisers
+    // ------------------------------------------------------------------------
+
+    // A link is chosen again in the cycle in which its decision-side state
+    // counts the previous token's beat 3, so the four beats of every token
+    // leave on consecutive cycles. The credit is taken with the dispatch
+    // register; the link stays busy for three more cycles, so no choice
+    // sees the count before it is taken.
+    reg [3:0] sending;
 
     generate
         for (g = 0; g < 4; g = g + 1) begin : g_link
@@ -161,14 +170,22 @@ module tve_distributor (
             end
 
             always @(posedge clk) begin
-                if (load[g]) begin
-                    shift[g] <= dispatch_token;
+                if (reset) begin
+                    sending[g] <= 1'b0;
+                end else begin
+                    sending[g] <= active[g];
+                end
+            end
+
+            always @(posedge clk) begin
+                if (loaded[g]) begin
+                    shift[g] <= loaded_token;
                 end else begin
                     shift[g] <= {shift[g][137:0], 46'h0};
                 end
             end
 
-            assign beat_valid[g]             = active[g];
+            assign beat_valid[g]             = sending[g];
             assign beat_data[46*g+45:46*g]   = shift[g][183:138];
         end
     endgenerate

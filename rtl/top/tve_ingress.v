@@ -5,7 +5,7 @@
 module tve_ingress (
     input  wire         clk,
     input  wire         reset,
-    input  wire         port_reset,
+    input  wire         reset_next,
 
     // request port
     input  wire         req_valid,
@@ -14,17 +14,22 @@ module tve_ingress (
 
     // token queue toward the distributor
     output wire         queue_valid,
-    output wire [183:0] queue_token,
-    output wire [6:0]   queue_domain,
+    output wire [183:0] queue_token_held,
+    output wire         queue_blocked,
     input  wire         queue_pop,
 
-    // descriptor toward the hold buffer and status array
+    // descriptor toward the hold buffer and status array, row all zero
+    // when none
     output reg          alloc_valid,
     output reg  [7:0]   alloc_index,
     output reg  [15:0]  alloc_row,
     output reg  [15:0]  alloc_column,
     output reg  [191:0] alloc_request,
     output reg          alloc_killed,
+
+    // rekey window
+    input  wire         window_open,
+    input  wire [6:0]   window_domain,
 
     // revocation, in the match's first cycle
     input  wire         bump_valid,
@@ -43,46 +48,71 @@ module tve_ingress (
 
     // Queue credits cover the request register, the transit stage and the
     // queue itself, so nothing between the port and the queue ever stalls.
+    // The counters take request_valid, the registered accept, one cycle after
+    // the port, so req_valid reaches only ready_q and request_valid. Their
+    // values as of the port's cycle are rebuilt with request_valid.
     reg        ready_q;
+    reg        request_valid;
     reg  [3:0] queue_credit;
     reg  [8:0] hold_count;
     reg  [8:0] tail;
     wire       accept;
+    wire [3:0] queue_credit_now;
+    wire [8:0] tail_now;
     wire [3:0] queue_credit_kept;
     wire [3:0] queue_credit_taken;
-    wire [8:0] hold_count_idle;
-    wire [8:0] hold_count_taken;
+    wire       hold_drop;
+    wire       hold_full_now;
+    wire       hold_last_now;
+    wire       hold_full_idle;
+    wire       hold_full_taken;
     wire       ready_idle;
     wire       ready_taken;
 
+    // The port gate has its own copy of the core reset flop, fed from the
+    // same synchroniser output, so it asserts at the same edge as core_reset
+    // and sits beside the port.
+    reg port_reset;
+
+    always @(posedge clk) begin
+        port_reset <= reset_next;
+    end
+
     assign req_ready          = ready_q & ~port_reset;
     assign accept             = req_valid & req_ready;
-    assign allocation_pointer = tail;
+    assign queue_credit_now   = queue_credit - {3'b000, request_valid};
+    assign tail_now           = tail + {8'h00, request_valid};
+    assign allocation_pointer = tail_now;
 
     // req_valid and queue_pop arrive late, so they only select between
     // results prepared without them.
-    assign queue_credit_kept  = queue_pop ? queue_credit + 4'd1 : queue_credit;
+    assign queue_credit_kept  = queue_pop ? queue_credit_now + 4'd1 : queue_credit_now;
     assign queue_credit_taken = queue_credit_kept - 4'd1;
-    assign hold_count_idle    = hold_count - {8'h00, release_done};
-    assign hold_count_taken   = hold_count_idle + 9'd1;
-    assign ready_idle         = (queue_credit_kept != 4'd0) & ~hold_count_idle[8];
-    assign ready_taken        = (queue_credit_taken != 4'd0) & ~hold_count_taken[8];
+    assign hold_drop          = release_done & ~request_valid;
+
+    // The hold buffer is full at 256 entries. Fullness after this cycle is
+    // decoded from the registered count near the limit, away from the
+    // count's carry chain.
+    assign hold_full_now      = ((hold_count == 9'd256) & ~request_valid) | ((hold_count == 9'd255) & request_valid);
+    assign hold_last_now      = ((hold_count == 9'd255) & ~request_valid) | ((hold_count == 9'd254) & request_valid);
+    assign hold_full_idle     = hold_full_now & ~release_done;
+    assign hold_full_taken    = hold_full_now | (hold_last_now & ~release_done);
+    assign ready_idle         = (queue_credit_kept != 4'd0) & ~hold_full_idle;
+    assign ready_taken        = (queue_credit_taken != 4'd0) & ~hold_full_taken;
 
     always @(posedge clk) begin
         if (reset) begin
-            ready_q      <= 1'b0;
-            queue_credit <= QUEUE_DEPTH[3:0];
-            hold_count   <= 9'd0;
-            tail         <= 9'd0;
-        end else if (accept) begin
-            ready_q      <= ready_taken;
-            queue_credit <= queue_credit_taken;
-            hold_count   <= hold_count_taken;
-            tail         <= tail + 9'd1;
+            ready_q       <= 1'b0;
+            request_valid <= 1'b0;
+            queue_credit  <= QUEUE_DEPTH[3:0];
+            hold_count    <= 9'd0;
+            tail          <= 9'd0;
         end else begin
-            ready_q      <= ready_idle;
-            queue_credit <= queue_credit_kept;
-            hold_count   <= hold_count_idle;
+            ready_q       <= accept ? ready_taken : ready_idle;
+            request_valid <= accept;
+            queue_credit  <= queue_credit_kept;
+            hold_count    <= hold_count + {{8{hold_drop}}, release_done ^ request_valid};
+            tail          <= tail_now;
         end
     end
 
@@ -90,22 +120,13 @@ module tve_ingress (
     // Request register
     // ------------------------------------------------------------------------
 
-    reg         request_valid;
     reg [191:0] request_data;
     reg [7:0]   request_index;
     wire        request_hit;
 
     always @(posedge clk) begin
-        if (reset) begin
-            request_valid <= 1'b0;
-        end else begin
-            request_valid <= accept;
-        end
-    end
-
-    always @(posedge clk) begin
         request_data  <= req_data;
-        request_index <= tail[7:0];
+        request_index <= tail_now[7:0];
     end
 
     assign request_hit = bump_valid & (request_data[159:153] == bump_domain);
@@ -134,6 +155,7 @@ module tve_ingress (
     reg [2:0]   queue_write;
     reg [2:0]   queue_read;
     reg [2:0]   queue_read_copy;
+    reg [2:0]   queue_read_held;
     reg [3:0]   queue_count;
     wire [3:0]  queue_count_kept;
 
@@ -160,11 +182,29 @@ module tve_ingress (
     end
 
     assign queue_valid = (queue_count != 4'd0);
-    assign queue_token = queue_entry[queue_read];
+    // The distributor and the replay queue register their decisions and
+    // take the token in the next cycle, through the read pointer of the
+    // previous cycle. A popped entry is written again at the earliest four
+    // edges after the pop, because the queue credits count it until then.
+    always @(posedge clk) begin
+        queue_read_held <= queue_read;
+    end
 
-    // A second copy of the read pointer selects the head's domain, which
-    // starts the distributor's decision, away from the wide token mux.
-    assign queue_domain = queue_entry[queue_read_copy][175:169];
+    assign queue_token_held = queue_entry[queue_read_held];
+
+    // Every entry is compared with the window's domain, and a second copy of
+    // the read pointer picks the head's result, which starts the
+    // distributor's decision, away from the wide token mux.
+    wire [QUEUE_DEPTH-1:0] entry_blocked;
+
+    genvar q;
+    generate
+        for (q = 0; q < QUEUE_DEPTH; q = q + 1) begin : g_queue
+            assign entry_blocked[q] = window_open & (queue_entry[q][175:169] == window_domain);
+        end
+    endgenerate
+
+    assign queue_blocked = entry_blocked[queue_read_copy];
 
     // ------------------------------------------------------------------------
     // Descriptor transit east
@@ -207,7 +247,7 @@ module tve_ingress (
         east2_killed  <= east1_killed | east1_hit;
         alloc_request <= east2_request;
         alloc_index   <= east2_index;
-        alloc_row     <= 16'h0001 << east2_index[7:4];
+        alloc_row     <= {16{east2_valid}} & (16'h0001 << east2_index[7:4]);
         alloc_column  <= 16'h0001 << east2_index[3:0];
         alloc_killed  <= east2_killed | east2_hit;
     end

@@ -5,12 +5,12 @@
 module tve_release (
     input  wire         clk,
     input  wire         reset,
-    input  wire         port_reset,
+    input  wire         reset_next,
+    input  wire         scan_en,
 
     // status array head, one-hot row and column
     output reg  [15:0]  head_row,
     output reg  [15:0]  head_column,
-    output reg          release_clear,
     output reg  [15:0]  release_row,
     output reg  [15:0]  release_column,
     input  wire         head_valid,
@@ -53,30 +53,33 @@ module tve_release (
 
     // Credits cover the read stage and the release buffer, so the head moves
     // without looking at verdict_ready. The head is kept one-hot as a row
-    // and a column of 16, so the advance reaches 32 flops only.
-    reg  [7:0]   head;
-    reg  [2:0]   credit;
+    // and a column of 16, so the advance reaches 32 flops only. A load
+    // returns its credit through load_taken, one cycle later, so
+    // verdict_ready stays off the count; credit_now is the count as of this
+    // cycle.
+    reg  [7:0] head;
+    reg  [2:0] credit;
+    reg        load_taken;
+    wire [2:0] credit_now;
     wire       advance;
     wire       load;
 
-    wire [2:0] credit_kept;
-
-    assign advance       = head_valid & head_done & (credit != 3'd0);
-    assign credit_kept   = credit - {2'b00, advance};
-    assign read_valid    = advance;
-    assign read_index    = head;
+    assign credit_now = credit + {2'b00, load_taken};
+    assign advance    = head_valid & head_done & (credit_now != 3'd0);
+    assign read_valid = advance;
+    assign read_index = head;
 
     always @(posedge clk) begin
         if (reset) begin
-            head          <= 8'd0;
-            head_row      <= 16'h0001;
-            head_column   <= 16'h0001;
-            credit        <= SLOTS[2:0];
-            release_clear <= 1'b0;
+            head        <= 8'd0;
+            head_row    <= 16'h0001;
+            head_column <= 16'h0001;
+            credit      <= SLOTS[2:0];
+            load_taken  <= 1'b0;
         end else begin
-            head          <= head + {7'h00, advance};
-            credit        <= load ? credit_kept + 3'd1 : credit_kept;
-            release_clear <= advance;
+            head        <= head + {7'h00, advance};
+            credit      <= credit_now - {2'b00, advance};
+            load_taken  <= load;
             if (advance) begin
                 head_column <= {head_column[14:0], head_column[15]};
             end
@@ -88,9 +91,16 @@ module tve_release (
 
     // The released entry's valid bit is cleared one cycle later, off the
     // advance's fan-out. Nothing reads that entry again before it is
-    // allocated anew.
+    // allocated anew. The row is all zero when nothing was released.
     always @(posedge clk) begin
-        release_row    <= head_row;
+        if (reset) begin
+            release_row <= 16'h0000;
+        end else begin
+            release_row <= {16{advance}} & head_row;
+        end
+    end
+
+    always @(posedge clk) begin
         release_column <= head_column;
     end
 
@@ -126,6 +136,8 @@ module tve_release (
     // Release buffer
     // ------------------------------------------------------------------------
 
+    // The read side follows a load one cycle later, like the credit;
+    // slot_read_now and slot_count_now are its state as of this cycle.
     reg  [191:0]     slot_request [0:SLOTS-1];
     reg  [7:0]       slot_code    [0:SLOTS-1];
     reg  [SLOTS-1:0] slot_killed;
@@ -133,11 +145,13 @@ module tve_release (
     reg  [1:0]       slot_read;
     reg  [2:0]       slot_count;
     wire [SLOTS-1:0] slot_hit;
-    wire [2:0]       slot_count_kept;
+    wire [1:0]       slot_read_now;
+    wire [2:0]       slot_count_now;
+    wire             slot_any;
 
-    // verdict_ready arrives late, so it only selects between counts
-    // prepared without it
-    assign slot_count_kept = slot_count + {2'b00, read_stage_valid};
+    assign slot_read_now  = slot_read + {1'b0, load_taken};
+    assign slot_count_now = slot_count - {2'b00, load_taken};
+    assign slot_any       = (slot_count_now != 3'd0);
 
     genvar s;
     generate
@@ -173,8 +187,8 @@ module tve_release (
             slot_count <= 3'd0;
         end else begin
             slot_write <= slot_write + {1'b0, read_stage_valid};
-            slot_read  <= load ? slot_read + 2'd1 : slot_read;
-            slot_count <= load ? slot_count_kept - 3'd1 : slot_count_kept;
+            slot_read  <= slot_read_now;
+            slot_count <= slot_count_now + {2'b00, read_stage_valid};
         end
     end
 
@@ -182,20 +196,33 @@ module tve_release (
     // Output register
     // ------------------------------------------------------------------------
 
+    // The port gate has its own copy of the core reset flop, fed from the
+    // same synchroniser output, so it asserts at the same edge as core_reset
+    // and sits beside the port.
+    reg port_reset;
+
+    always @(posedge clk) begin
+        port_reset <= reset_next;
+    end
+
     // A killed entry leaves with exactly the revoked code. Once presented, a
     // verdict is held unchanged until it is accepted.
     reg          out_valid;
     reg  [199:0] out_data;
+    wire         out_clk;
     wire         accepted;
     wire         slot_killed_now;
     wire [7:0]   slot_code_now;
 
+    // verdict_ready arrives late. It reaches the 200 data flops only through
+    // the load, which enables their clock gate, and the counters only
+    // through load_taken.
     assign verdict_valid   = out_valid & ~port_reset;
     assign verdict_data    = out_data;
     assign accepted        = verdict_valid & verdict_ready;
-    assign load            = (slot_count != 3'd0) & (~out_valid | verdict_ready);
-    assign slot_killed_now = slot_killed[slot_read] | slot_hit[slot_read];
-    assign slot_code_now   = slot_killed_now ? 8'h40 : slot_code[slot_read];
+    assign load            = slot_any & (~out_valid | verdict_ready);
+    assign slot_killed_now = slot_killed[slot_read_now] | slot_hit[slot_read_now];
+    assign slot_code_now   = slot_killed_now ? 8'h40 : slot_code[slot_read_now];
 
     always @(posedge clk) begin
         if (reset) begin
@@ -207,10 +234,15 @@ module tve_release (
         end
     end
 
-    always @(posedge clk) begin
-        if (load) begin
-            out_data <= {slot_code_now, slot_request[slot_read]};
-        end
+    tve_clock_gate u_out_gate (
+        .clk         (clk),
+        .enable      (load),
+        .test_enable (scan_en),
+        .gated_clk   (out_clk)
+    );
+
+    always @(posedge out_clk) begin
+        out_data <= {slot_code_now, slot_request[slot_read_now]};
     end
 
     // ------------------------------------------------------------------------

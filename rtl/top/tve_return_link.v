@@ -11,15 +11,14 @@ module tve_return_link (
     input  wire         return_kind,
     input  wire [45:0]  return_beat,
 
-    // verdict toward the status array
-    output reg          verdict_valid,
-    output reg  [15:0]  verdict_row,
-    output reg  [15:0]  verdict_column,
+    // verdict toward the status array, row all zero when none
+    output reg  [127:0] verdict_row,
+    output reg  [127:0] verdict_column,
     output reg  [7:0]   verdict_code,
 
     // staged replay token toward the replay queue
     output wire         staged_valid,
-    output wire [183:0] staged_token,
+    output wire [183:0] staged_token_held,
     input  wire         staged_pop
 );
 
@@ -56,26 +55,27 @@ module tve_return_link (
     // ------------------------------------------------------------------------
 
     // The index leaves predecoded as row and column, to keep the decode off
-    // the status array's 256 write enables.
+    // the status array's 256 write enables. The row is all zero when no
+    // verdict is carried, so an entry's enable is a row and column AND.
+    // Row and column are sent eight times, each copy serving an eighth of
+    // the entries, to keep their fan-out small.
     reg       east_valid;
     reg [7:0] east_index;
     reg [7:0] east_code;
 
     always @(posedge clk) begin
         if (reset) begin
-            east_valid    <= 1'b0;
-            verdict_valid <= 1'b0;
+            east_valid <= 1'b0;
         end else begin
-            east_valid    <= band_valid & ~band_kind;
-            verdict_valid <= east_valid;
+            east_valid <= band_valid & ~band_kind;
         end
     end
 
     always @(posedge clk) begin
         east_index     <= band_beat[45:38];
         east_code      <= band_beat[37:30];
-        verdict_row    <= 16'h0001 << east_index[7:4];
-        verdict_column <= 16'h0001 << east_index[3:0];
+        verdict_row    <= {8{{16{east_valid}} & (16'h0001 << east_index[7:4])}};
+        verdict_column <= {8{16'h0001 << east_index[3:0]}};
         verdict_code   <= east_code;
     end
 
@@ -89,6 +89,7 @@ module tve_return_link (
     reg  [1:0]  slot_full;
     reg         slot_write;
     reg         slot_read;
+    reg         slot_read_held;
     reg  [1:0]  beat_count;
     wire        replay_beat;
     wire [2:0]  beat_slot;
@@ -122,8 +123,16 @@ module tve_return_link (
         end
     end
 
-    assign staged_valid = slot_full[slot_read];
-    assign staged_token = {slot_beat[{slot_read, 2'd0}], slot_beat[{slot_read, 2'd1}], slot_beat[{slot_read, 2'd2}], slot_beat[{slot_read, 2'd3}]};
+    // The replay queue registers its grant and takes the token in the next
+    // cycle, so the token is read through the slot of the previous cycle.
+    // A popped slot is written again at the earliest two edges after the
+    // pop, because it was full when popped.
+    always @(posedge clk) begin
+        slot_read_held <= slot_read;
+    end
+
+    assign staged_valid      = slot_full[slot_read];
+    assign staged_token_held = {slot_beat[{slot_read_held, 2'd0}], slot_beat[{slot_read_held, 2'd1}], slot_beat[{slot_read_held, 2'd2}], slot_beat[{slot_read_held, 2'd3}]};
 
     // staging must have a free slot for every token that starts
     always @(posedge clk) begin

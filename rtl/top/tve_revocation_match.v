@@ -25,27 +25,29 @@ module tve_revocation_match (
     // Fan-out copies
     // ------------------------------------------------------------------------
 
-    // One copy of the bump per group of 32 entries keeps the fan-out of each
+    // One copy of the bump per group of 16 entries keeps the fan-out of each
     // register to a size that closes in one cycle across the east block.
-    reg       group_valid  [0:7];
-    reg [6:0] group_domain [0:7];
+    localparam GROUPS = 16;
+
+    reg       group_valid  [0:GROUPS-1];
+    reg [6:0] group_domain [0:GROUPS-1];
 
     integer group;
 
     always @(posedge clk) begin
         if (reset) begin
-            for (group = 0; group < 8; group = group + 1) begin
+            for (group = 0; group < GROUPS; group = group + 1) begin
                 group_valid[group] <= 1'b0;
             end
         end else begin
-            for (group = 0; group < 8; group = group + 1) begin
+            for (group = 0; group < GROUPS; group = group + 1) begin
                 group_valid[group] <= bump_valid;
             end
         end
     end
 
     always @(posedge clk) begin
-        for (group = 0; group < 8; group = group + 1) begin
+        for (group = 0; group < GROUPS; group = group + 1) begin
             group_domain[group] <= bump_domain;
         end
     end
@@ -61,7 +63,7 @@ module tve_revocation_match (
                 if (reset) begin
                     kill_match[e] <= 1'b0;
                 end else begin
-                    kill_match[e] <= group_valid[e/32] & entry_valid[e] & (entry_domain[7*e+6:7*e] == group_domain[e/32]);
+                    kill_match[e] <= group_valid[e/16] & entry_valid[e] & (entry_domain[7*e+6:7*e] == group_domain[e/16]);
                 end
             end
         end

@@ -6,8 +6,7 @@ module tve_status_array (
     input  wire          clk,
     input  wire          reset,
 
-    // allocation
-    input  wire          alloc_valid,
+    // allocation, row all zero when none
     input  wire [15:0]   alloc_row,
     input  wire [15:0]   alloc_column,
     input  wire [6:0]    alloc_domain,
@@ -15,10 +14,11 @@ module tve_status_array (
     input  wire          bump_valid,
     input  wire [6:0]    bump_domain,
 
-    // verdicts from the four return links
-    input  wire [3:0]    verdict_valid,
-    input  wire [63:0]   verdict_row,
-    input  wire [63:0]   verdict_column,
+    // verdicts from the four return links, rows all zero when none; eight
+    // copies of each row and column per link, copy q of a row serving
+    // columns 2q and 2q+1 and copy q of a column rows 2q and 2q+1
+    input  wire [511:0]  verdict_row,
+    input  wire [511:0]  verdict_column,
     input  wire [31:0]   verdict_code,
 
     // revocation
@@ -26,10 +26,10 @@ module tve_status_array (
     output wire [255:0]  entry_valid,
     output wire [1791:0] entry_domain,
 
-    // release head, one-hot row and column
+    // release head, one-hot row and column; the cleared row is all zero
+    // when nothing leaves
     input  wire [15:0]   head_row,
     input  wire [15:0]   head_column,
-    input  wire          release_clear,
     input  wire [15:0]   release_row,
     input  wire [15:0]   release_column,
     output wire          head_valid,
@@ -55,29 +55,32 @@ module tve_status_array (
     genvar e;
     generate
         for (e = 0; e < 256; e = e + 1) begin : g_entry
+            localparam ROW_COPY    = 16 * ((e % 16) / 2);
+            localparam COLUMN_COPY = 16 * ((e / 16) / 2);
+
             wire       allocate;
             wire       clear;
             wire [3:0] hit;
             wire       finish;
             reg  [7:0] finish_code;
 
-            assign allocate  = alloc_valid & alloc_row[e/16] & alloc_column[e%16];
-            assign clear     = release_clear & release_row[e/16] & release_column[e%16];
+            assign allocate  = alloc_row[e/16] & alloc_column[e%16];
+            assign clear     = release_row[e/16] & release_column[e%16];
             assign select[e] = head_row[e/16] & head_column[e%16];
-            assign hit[0]    = verdict_valid[0] & verdict_row[e/16] & verdict_column[e%16];
-            assign hit[1]    = verdict_valid[1] & verdict_row[16+e/16] & verdict_column[16+e%16];
-            assign hit[2]    = verdict_valid[2] & verdict_row[32+e/16] & verdict_column[32+e%16];
-            assign hit[3]    = verdict_valid[3] & verdict_row[48+e/16] & verdict_column[48+e%16];
+
+            assign hit[0]    = verdict_row[ROW_COPY+e/16] & verdict_column[COLUMN_COPY+e%16];
+            assign hit[1]    = verdict_row[128+ROW_COPY+e/16] & verdict_column[128+COLUMN_COPY+e%16];
+            assign hit[2]    = verdict_row[256+ROW_COPY+e/16] & verdict_column[256+COLUMN_COPY+e%16];
+            assign hit[3]    = verdict_row[384+ROW_COPY+e/16] & verdict_column[384+COLUMN_COPY+e%16];
             assign finish    = (hit != 4'h0);
 
-            // one slice returns a given index, so at most one hit is set
+            // One slice returns a given index, so at most one hit is set and
+            // the code is an AND-OR of the four links.
             always @(*) begin
-                case (1'b1)
-                    hit[0]:  finish_code = verdict_code[7:0];
-                    hit[1]:  finish_code = verdict_code[15:8];
-                    hit[2]:  finish_code = verdict_code[23:16];
-                    default: finish_code = verdict_code[31:24];
-                endcase
+                finish_code = ({8{hit[0]}} & verdict_code[7:0])
+                            | ({8{hit[1]}} & verdict_code[15:8])
+                            | ({8{hit[2]}} & verdict_code[23:16])
+                            | ({8{hit[3]}} & verdict_code[31:24]);
             end
 
             always @(posedge clk) begin

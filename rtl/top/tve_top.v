@@ -32,12 +32,13 @@ module tve_top (
 );
 
     wire core_reset;
+    wire core_reset_next;
     reg  datapath_reset;
 
     // The datapath takes a copy of the core reset one cycle later, which
     // keeps the synchroniser's fan-out small. Port handshakes are gated by
-    // core_reset itself, so nothing is accepted or offered from the edge at
-    // which reset asserts.
+    // local copies of core_reset, flops fed from core_reset_next, so nothing
+    // is accepted or offered from the edge at which reset asserts.
     always @(posedge core_clk) begin
         datapath_reset <= core_reset;
     end
@@ -68,6 +69,7 @@ module tve_top (
         .ring_rst_n       (ring_rst_n),
         .scan_mode        (scan_mode),
         .core_reset       (core_reset),
+        .core_reset_next  (core_reset_next),
         .ring_in_valid    (ring_in_valid),
         .ring_in_data     (ring_in_data),
         .ring_out_valid   (ring_out_valid),
@@ -103,6 +105,8 @@ module tve_top (
     wire [11:0] bump_value;
     wire [2:0]  bump_ceiling;
     wire [3:0]  config_close;
+    wire        east_bump_valid;
+    wire [6:0]  east_bump_domain;
 
     tve_config_pipe u_config_pipe (
         .clk                 (core_clk),
@@ -128,7 +132,9 @@ module tve_top (
         .slice_epoch_domain  (bump_domain),
         .slice_epoch_value   (bump_value),
         .slice_epoch_ceiling (bump_ceiling),
-        .slice_close_in      (config_close)
+        .slice_close_in      (config_close),
+        .east_epoch_valid    (east_bump_valid),
+        .east_epoch_domain   (east_bump_domain)
     );
 
     // ------------------------------------------------------------------------
@@ -136,8 +142,8 @@ module tve_top (
     // ------------------------------------------------------------------------
 
     wire         queue_valid;
-    wire [183:0] queue_token;
-    wire [6:0]   queue_domain;
+    wire [183:0] queue_token_held;
+    wire         queue_blocked;
     wire         queue_pop;
     wire         alloc_valid;
     wire [7:0]   alloc_index;
@@ -151,13 +157,13 @@ module tve_top (
     tve_ingress u_ingress (
         .clk                (core_clk),
         .reset              (datapath_reset),
-        .port_reset         (core_reset),
+        .reset_next         (core_reset_next),
         .req_valid          (req_valid),
         .req_ready          (req_ready),
         .req_data           (req_data),
         .queue_valid        (queue_valid),
-        .queue_token        (queue_token),
-        .queue_domain       (queue_domain),
+        .queue_token_held   (queue_token_held),
+        .queue_blocked      (queue_blocked),
         .queue_pop          (queue_pop),
         .alloc_valid        (alloc_valid),
         .alloc_index        (alloc_index),
@@ -165,6 +171,8 @@ module tve_top (
         .alloc_column       (alloc_column),
         .alloc_request      (alloc_request),
         .alloc_killed       (alloc_killed),
+        .window_open        (window_open),
+        .window_domain      (window_domain),
         .bump_valid         (bump_valid),
         .bump_domain        (bump_domain),
         .release_done       (release_done),
@@ -185,35 +193,31 @@ module tve_top (
     // ------------------------------------------------------------------------
 
     wire         replay_valid;
-    wire [183:0] replay_token;
-    wire [6:0]   replay_domain;
+    wire [183:0] replay_token_held;
+    wire         replay_blocked;
     wire         replay_pop;
     wire         park_valid;
-    wire [183:0] park_token;
     wire         park_ready;
     wire [3:0]   credit_return;
     wire [3:0]   beat_valid;
     wire [183:0] beat_data;
 
     tve_distributor u_distributor (
-        .clk           (core_clk),
-        .reset         (datapath_reset),
-        .queue_valid   (queue_valid),
-        .queue_token   (queue_token),
-        .queue_domain  (queue_domain),
-        .queue_pop     (queue_pop),
-        .replay_valid  (replay_valid),
-        .replay_token  (replay_token),
-        .replay_domain (replay_domain),
-        .replay_pop    (replay_pop),
-        .park_valid    (park_valid),
-        .park_token    (park_token),
-        .park_ready    (park_ready),
-        .window_open   (window_open),
-        .window_domain (window_domain),
-        .credit_return (credit_return),
-        .beat_valid    (beat_valid),
-        .beat_data     (beat_data)
+        .clk               (core_clk),
+        .reset             (datapath_reset),
+        .queue_valid       (queue_valid),
+        .queue_token_held  (queue_token_held),
+        .queue_blocked     (queue_blocked),
+        .queue_pop         (queue_pop),
+        .replay_valid      (replay_valid),
+        .replay_token_held (replay_token_held),
+        .replay_blocked    (replay_blocked),
+        .replay_pop        (replay_pop),
+        .park_valid        (park_valid),
+        .park_ready        (park_ready),
+        .credit_return     (credit_return),
+        .beat_valid        (beat_valid),
+        .beat_data         (beat_data)
     );
 
     // ------------------------------------------------------------------------
@@ -228,12 +232,11 @@ module tve_top (
     wire [3:0]   return_valid;
     wire [3:0]   return_kind;
     wire [183:0] return_beat;
-    wire [3:0]   verdict_beat_valid;
-    wire [63:0]  verdict_beat_row;
-    wire [63:0]  verdict_beat_column;
+    wire [511:0] verdict_beat_row;
+    wire [511:0] verdict_beat_column;
     wire [31:0]  verdict_beat_code;
     wire [3:0]   staged_valid;
-    wire [735:0] staged_token;
+    wire [735:0] staged_token_held;
     wire [3:0]   staged_pop;
     wire [3:0]   slice_scan_unused;
 
@@ -403,18 +406,17 @@ module tve_top (
     generate
         for (link = 0; link < 4; link = link + 1) begin : g_return
             tve_return_link u_return (
-                .clk            (core_clk),
-                .reset          (datapath_reset),
-                .return_valid   (return_valid[link]),
-                .return_kind    (return_kind[link]),
-                .return_beat    (return_beat[46*link+45:46*link]),
-                .verdict_valid  (verdict_beat_valid[link]),
-                .verdict_row    (verdict_beat_row[16*link+15:16*link]),
-                .verdict_column (verdict_beat_column[16*link+15:16*link]),
-                .verdict_code   (verdict_beat_code[8*link+7:8*link]),
-                .staged_valid   (staged_valid[link]),
-                .staged_token   (staged_token[184*link+183:184*link]),
-                .staged_pop     (staged_pop[link])
+                .clk               (core_clk),
+                .reset             (datapath_reset),
+                .return_valid      (return_valid[link]),
+                .return_kind       (return_kind[link]),
+                .return_beat       (return_beat[46*link+45:46*link]),
+                .verdict_row       (verdict_beat_row[128*link+127:128*link]),
+                .verdict_column    (verdict_beat_column[128*link+127:128*link]),
+                .verdict_code      (verdict_beat_code[8*link+7:8*link]),
+                .staged_valid      (staged_valid[link]),
+                .staged_token_held (staged_token_held[184*link+183:184*link]),
+                .staged_pop        (staged_pop[link])
             );
         end
     endgenerate
@@ -424,19 +426,21 @@ module tve_top (
     // ------------------------------------------------------------------------
 
     tve_replay_queue u_replay_queue (
-        .clk           (core_clk),
-        .reset         (datapath_reset),
-        .staged_valid  (staged_valid),
-        .staged_token  (staged_token),
-        .staged_pop    (staged_pop),
-        .park_valid    (park_valid),
-        .park_token    (park_token),
-        .park_ready    (park_ready),
-        .replay_valid  (replay_valid),
-        .replay_token  (replay_token),
-        .replay_domain (replay_domain),
-        .replay_pop    (replay_pop),
-        .replay_credit (replay_credit)
+        .clk               (core_clk),
+        .reset             (datapath_reset),
+        .staged_valid      (staged_valid),
+        .staged_token_held (staged_token_held),
+        .staged_pop        (staged_pop),
+        .park_valid        (park_valid),
+        .park_token_held   (queue_token_held),
+        .park_ready        (park_ready),
+        .replay_valid      (replay_valid),
+        .replay_token_held (replay_token_held),
+        .replay_blocked    (replay_blocked),
+        .replay_pop        (replay_pop),
+        .window_open       (window_open),
+        .window_domain     (window_domain),
+        .replay_credit     (replay_credit)
     );
 
     // ------------------------------------------------------------------------
@@ -450,7 +454,6 @@ module tve_top (
     wire [15:0]   head_column;
     wire [15:0]   release_row;
     wire [15:0]   release_column;
-    wire          release_clear;
     wire          head_valid;
     wire          head_done;
     wire          head_killed;
@@ -477,14 +480,12 @@ module tve_top (
     tve_status_array u_status_array (
         .clk            (core_clk),
         .reset          (datapath_reset),
-        .alloc_valid    (alloc_valid),
         .alloc_row      (alloc_row),
         .alloc_column   (alloc_column),
         .alloc_domain   (alloc_request[159:153]),
         .alloc_killed   (alloc_killed),
         .bump_valid     (bump_valid),
         .bump_domain    (bump_domain),
-        .verdict_valid  (verdict_beat_valid),
         .verdict_row    (verdict_beat_row),
         .verdict_column (verdict_beat_column),
         .verdict_code   (verdict_beat_code),
@@ -493,7 +494,6 @@ module tve_top (
         .entry_domain   (entry_domain),
         .head_row       (head_row),
         .head_column    (head_column),
-        .release_clear  (release_clear),
         .release_row    (release_row),
         .release_column (release_column),
         .head_valid     (head_valid),
@@ -520,10 +520,10 @@ module tve_top (
     tve_release u_release (
         .clk                (core_clk),
         .reset              (datapath_reset),
-        .port_reset         (core_reset),
+        .reset_next         (core_reset_next),
+        .scan_en            (scan_en),
         .head_row           (head_row),
         .head_column        (head_column),
-        .release_clear      (release_clear),
         .release_row        (release_row),
         .release_column     (release_column),
         .head_valid         (head_valid),
@@ -534,8 +534,8 @@ module tve_top (
         .read_valid         (hold_read_valid),
         .read_index         (hold_read_index),
         .read_data          (hold_read_data),
-        .bump_valid         (bump_valid),
-        .bump_domain        (bump_domain),
+        .bump_valid         (east_bump_valid),
+        .bump_domain        (east_bump_domain),
         .bump_late_valid    (bump_late_valid),
         .bump_late_domain   (bump_late_domain),
         .bump_last_valid    (bump_last_valid),

@@ -70,6 +70,7 @@ module tve_top_smoke_tb;
     longint revoked_count;
     longint errors;
     longint max_latency;
+    longint flushed_count;
     longint     bump_cycle[$];
     logic [6:0] bump_domain[$];
 
@@ -102,6 +103,14 @@ module tve_top_smoke_tb;
         end
         return 8'h20;
     endfunction
+
+    // A core reset drops every request held at the edge at which it asserts.
+    always @(posedge core_clk) begin
+        if (dut.core_reset && held.size() != 0) begin
+            flushed_count <= flushed_count + held.size();
+            held.delete();
+        end
+    end
 
     always @(posedge core_clk) begin
         if (req_valid && req_ready) begin
@@ -151,7 +160,8 @@ module tve_top_smoke_tb;
         end
     end
 
-    // presented verdicts hold still until taken, and nothing moves in reset
+    // presented verdicts hold still until taken or withdrawn by a core
+    // reset, and nothing moves in reset
     logic         valid_before;
     logic         ready_before;
     logic [199:0] data_before;
@@ -160,12 +170,22 @@ module tve_top_smoke_tb;
         valid_before <= verdict_valid;
         ready_before <= verdict_ready;
         data_before  <= verdict_data;
-        if (valid_before && !ready_before && (!verdict_valid || verdict_data !== data_before)) begin
+        if (valid_before && !ready_before && !dut.core_reset && (!verdict_valid || verdict_data !== data_before)) begin
             $error("verdict changed before it was accepted at cycle %0d", cycle);
             errors <= errors + 1;
         end
         if (dut.core_reset && (req_ready || verdict_valid)) begin
             $error("handshake offered during core reset");
+            errors <= errors + 1;
+        end
+    end
+
+    // The port gates use their own copies of the core reset flop, which must
+    // follow core_reset edge for edge, so no transfer happens from the edge
+    // at which reset asserts.
+    always @(posedge core_clk) begin
+        if (cycle > 4 && (dut.u_ingress.port_reset !== dut.core_reset || dut.u_release.port_reset !== dut.core_reset)) begin
+            $error("a port reset copy differs from core_reset at cycle %0d", cycle);
             errors <= errors + 1;
         end
     end
@@ -263,6 +283,21 @@ module tve_top_smoke_tb;
     longint window_released;
     longint window_accepted;
 
+    // fewest dispatch credits left on any link during the full-rate window,
+    // which shows how much of the inject buffer the credit loop uses
+    bit     credit_watch;
+    int     credit_low;
+
+    always @(posedge core_clk) begin
+        if (credit_watch) begin
+            for (int link = 0; link < 4; link++) begin
+                if (dut.u_distributor.credit[link] < credit_low) begin
+                    credit_low <= dut.u_distributor.credit[link];
+                end
+            end
+        end
+    end
+
     initial begin
         stub_codes = $test$plusargs("stub");
         parked_count = 0;
@@ -272,6 +307,7 @@ module tve_top_smoke_tb;
         revoked_count = 0;
         errors = 0;
         max_latency = 0;
+        flushed_count = 0;
         traffic = 0;
         single_shot = 0;
         random_ready = 0;
@@ -298,7 +334,11 @@ module tve_top_smoke_tb;
         window_start = cycle;
         window_released = released_count;
         window_accepted = accepted_count;
+        credit_low = 99;
+        credit_watch = 1;
         wait_cycles(2000);
+        credit_watch = 0;
+        $display("fewest dispatch credits left in the window: %0d of %0d", credit_low, dut.u_distributor.INJECT_DEPTH);
         $display("FIGURE smoke_tokens_per_kcycle %0d (accepted %0d)",
                  (released_count - window_released) * 1000 / (cycle - window_start),
                  (accepted_count - window_accepted) * 1000 / (cycle - window_start));
@@ -337,16 +377,31 @@ module tve_top_smoke_tb;
         wait_cycles(600);
         domain_weight_five = 0;
 
+        // core reset alone in mid-traffic, with verdicts waiting
+        random_ready = 1;
+        wait_cycles(300);
+        @(negedge core_clk);
+        core_rst_n = 1'b0;
+        wait_cycles(64);
+        @(negedge core_clk);
+        core_rst_n = 1'b1;
+        random_ready = 0;
+        wait_cycles(300);
+
         traffic = 0;
         wait_cycles(4);
         drain();
-        $display("accepted %0d released %0d revoked %0d max latency %0d", accepted_count, released_count, revoked_count, max_latency);
+        $display("accepted %0d released %0d flushed %0d revoked %0d max latency %0d", accepted_count, released_count, flushed_count, revoked_count, max_latency);
         $display("parked %0d replayed %0d", parked_count, replayed_count);
         if (stub_codes && (parked_count == 0 || replayed_count == 0)) begin
             $error("the rekey phase parked or replayed nothing");
             errors = errors + 1;
         end
-        if (errors == 0 && accepted_count == released_count) begin
+        if (flushed_count == 0) begin
+            $error("the core reset dropped no held request");
+            errors = errors + 1;
+        end
+        if (errors == 0 && accepted_count == released_count + flushed_count) begin
             $display("SMOKE PASS");
         end else begin
             $display("SMOKE FAIL (%0d errors)", errors);
