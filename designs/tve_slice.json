@@ -16,6 +16,7 @@
     "rtl/slice/tve_slice.v",
     "rtl/slice/tve_sm4_linear.v",
     "rtl/slice/tve_sm4_sbox.v",
+    "rtl/slice/tve_sm4_sbox_decode.v",
     "rtl/slice/tve_verdict_unit.v",
     "rtl/slice/tve_wrap_inject.v"
   ],

@@ -4,9 +4,9 @@
 
 // Every input is tied to a tie cell and every output is left open, so the
 // group has no function until a metal change connects it. The flops sit on
-// the core clock and take scan_en, so they join the scan chains when stitched.
+// the clock given and take scan_en, so they join the scan chains when stitched.
 module tve_spare_group (
-    input wire core_clk,
+    input wire clk,
     input wire scan_en
 );
 
@@ -24,7 +24,7 @@ module tve_spare_group (
 
     // Scan flops
     SDFHx1_ASAP7_75t_L u_flop_0 (
-        .CLK (core_clk),
+        .CLK (clk),
         .D   (tie_low),
         .SE  (scan_en),
         .SI  (tie_low),
@@ -32,7 +32,7 @@ module tve_spare_group (
     );
 
     SDFHx1_ASAP7_75t_L u_flop_1 (
-        .CLK (core_clk),
+        .CLK (clk),
         .D   (tie_low),
         .SE  (scan_en),
         .SI  (tie_low),

@@ -373,16 +373,16 @@ module tve_slice #(
     generate
         for (group = 0; group < SPARE_GROUPS; group = group + 1) begin : u_spare
             tve_spare_group u_group (
-                .core_clk (core_clk),
-                .scan_en  (scan_en)
+                .clk     (core_clk),
+                .scan_en (scan_en)
             );
         end
 
         // Placed beside the verdict unit for the zero-length write check
         for (group = 0; group < VERDICT_SPARES; group = group + 1) begin : u_spare_verdict
             tve_spare_group u_group (
-                .core_clk (core_clk),
-                .scan_en  (scan_en)
+                .clk     (core_clk),
+                .scan_en (scan_en)
             );
         end
     endgenerate

@@ -344,6 +344,13 @@ module tve_replay_queue (
             occupancy <= 6'd0;
         end else begin
             occupancy <= occupancy + {5'h00, staged_any | park_write} - {5'h00, replay_pop};
+        end
+    end
+
+    // Checked only once reset is known low, so that a four-state run from an
+    // unknown start does not trip it before reset has acted.
+    always @(posedge clk) begin
+        if (reset == 1'b0) begin
             assert (occupancy <= 6'd32);
         end
     end

@@ -565,196 +565,47 @@ module tve_top (
     // ------------------------------------------------------------------------
 
     // grid groups over the band and the east block
-    tve_spare_group u_spare00 (
-        .core_clk (core_clk),
-        .scan_en  (scan_en)
-    );
+    genvar spare;
 
-    tve_spare_group u_spare01 (
-        .core_clk (core_clk),
-        .scan_en  (scan_en)
-    );
-
-    tve_spare_group u_spare02 (
-        .core_clk (core_clk),
-        .scan_en  (scan_en)
-    );
-
-    tve_spare_group u_spare03 (
-        .core_clk (core_clk),
-        .scan_en  (scan_en)
-    );
-
-    tve_spare_group u_spare04 (
-        .core_clk (core_clk),
-        .scan_en  (scan_en)
-    );
-
-    tve_spare_group u_spare05 (
-        .core_clk (core_clk),
-        .scan_en  (scan_en)
-    );
-
-    tve_spare_group u_spare06 (
-        .core_clk (core_clk),
-        .scan_en  (scan_en)
-    );
-
-    tve_spare_group u_spare07 (
-        .core_clk (core_clk),
-        .scan_en  (scan_en)
-    );
-
-    tve_spare_group u_spare08 (
-        .core_clk (core_clk),
-        .scan_en  (scan_en)
-    );
-
-    tve_spare_group u_spare09 (
-        .core_clk (core_clk),
-        .scan_en  (scan_en)
-    );
-
-    tve_spare_group u_spare10 (
-        .core_clk (core_clk),
-        .scan_en  (scan_en)
-    );
-
-    tve_spare_group u_spare11 (
-        .core_clk (core_clk),
-        .scan_en  (scan_en)
-    );
-
-    tve_spare_group u_spare12 (
-        .core_clk (core_clk),
-        .scan_en  (scan_en)
-    );
-
-    tve_spare_group u_spare13 (
-        .core_clk (core_clk),
-        .scan_en  (scan_en)
-    );
-
-    tve_spare_group u_spare14 (
-        .core_clk (core_clk),
-        .scan_en  (scan_en)
-    );
-
-    tve_spare_group u_spare15 (
-        .core_clk (core_clk),
-        .scan_en  (scan_en)
-    );
-
-    tve_spare_group u_spare16 (
-        .core_clk (core_clk),
-        .scan_en  (scan_en)
-    );
-
-    tve_spare_group u_spare17 (
-        .core_clk (core_clk),
-        .scan_en  (scan_en)
-    );
-
-    tve_spare_group u_spare18 (
-        .core_clk (core_clk),
-        .scan_en  (scan_en)
-    );
-
-    tve_spare_group u_spare19 (
-        .core_clk (core_clk),
-        .scan_en  (scan_en)
-    );
-
-    tve_spare_group u_spare20 (
-        .core_clk (core_clk),
-        .scan_en  (scan_en)
-    );
-
-    tve_spare_group u_spare21 (
-        .core_clk (core_clk),
-        .scan_en  (scan_en)
-    );
-
-    tve_spare_group u_spare22 (
-        .core_clk (core_clk),
-        .scan_en  (scan_en)
-    );
-
-    tve_spare_group u_spare23 (
-        .core_clk (core_clk),
-        .scan_en  (scan_en)
-    );
-
-    tve_spare_group u_spare24 (
-        .core_clk (core_clk),
-        .scan_en  (scan_en)
-    );
-
-    tve_spare_group u_spare25 (
-        .core_clk (core_clk),
-        .scan_en  (scan_en)
-    );
-
-    tve_spare_group u_spare26 (
-        .core_clk (core_clk),
-        .scan_en  (scan_en)
-    );
-
-    tve_spare_group u_spare27 (
-        .core_clk (core_clk),
-        .scan_en  (scan_en)
-    );
-
-    tve_spare_group u_spare28 (
-        .core_clk (core_clk),
-        .scan_en  (scan_en)
-    );
-
-    tve_spare_group u_spare29 (
-        .core_clk (core_clk),
-        .scan_en  (scan_en)
-    );
-
-    tve_spare_group u_spare30 (
-        .core_clk (core_clk),
-        .scan_en  (scan_en)
-    );
-
-    tve_spare_group u_spare31 (
-        .core_clk (core_clk),
-        .scan_en  (scan_en)
-    );
+    generate
+        for (spare = 0; spare < 46; spare = spare + 1) begin : u_spare_grid
+            tve_spare_group u_group (
+                .clk     (core_clk),
+                .scan_en (scan_en)
+            );
+        end
+    endgenerate
 
     // beside the register block and the release logic
     tve_spare_group u_spare_regs0 (
-        .core_clk (core_clk),
-        .scan_en  (scan_en)
+        .clk     (core_clk),
+        .scan_en (scan_en)
     );
 
     tve_spare_group u_spare_regs1 (
-        .core_clk (core_clk),
-        .scan_en  (scan_en)
+        .clk     (core_clk),
+        .scan_en (scan_en)
     );
 
     tve_spare_group u_spare_regs2 (
-        .core_clk (core_clk),
-        .scan_en  (scan_en)
+        .clk     (core_clk),
+        .scan_en (scan_en)
     );
 
     tve_spare_group u_spare_regs3 (
-        .core_clk (core_clk),
-        .scan_en  (scan_en)
+        .clk     (core_clk),
+        .scan_en (scan_en)
     );
 
     // Ring stop spares take the ring clock on their clock pin.
     tve_spare_group u_spare_ring0 (
-        .core_clk (ring_clk),
-        .scan_en  (scan_en)
+        .clk     (ring_clk),
+        .scan_en (scan_en)
     );
 
     tve_spare_group u_spare_ring1 (
-        .core_clk (ring_clk),
-        .scan_en  (scan_en)
+        .clk     (ring_clk),
+        .scan_en (scan_en)
     );
 
 endmodule

@@ -126,6 +126,7 @@ module tve_control_tb;
         .ring_rst_n       (ring_rst_n),
         .scan_mode        (1'b0),
         .core_reset       (core_reset),
+        .core_reset_next  (),
         .ring_in_valid    (ring_in_valid),
         .ring_in_data     (ring_in_data),
         .ring_out_valid   (ring_out_valid),
