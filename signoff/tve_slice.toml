@@ -32,6 +32,11 @@ model = ["rtl/macros/fakeram7_256x32.v"]
 name  = "fakeregfile_128x64"
 model = ["rtl/macros/fakeregfile_128x64.v"]
 
+# Only the top uses it, but the bench that tests the slice in place needs its model.
+[[macro]]
+name  = "fakeregfile_32x46"
+model = ["rtl/macros/fakeregfile_32x46.v"]
+
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
