@@ -22,3 +22,4 @@ layout = mkdir -p $(BUILD)/$(1)/logs && \
 	BLOCK=$(1) BUILD_DIR=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) $(4) \
 	$(PNR_TOOL) -threads $(THREADS) -no_splash -exit -log $(3) $(2) \
 	> $(3).out 2>&1 || { tail -30 $(3).out; exit 1; }
+
