@@ -9,7 +9,7 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
 include tools/tools.mk
 
-all: place-top
+all: handoff
 
 .DELETE_ON_ERROR:
 .PHONY: all FORCE model synth-slice synth-top floorplan-slice floorplan-top \
@@ -262,3 +262,7 @@ doc/images/tve_top.png: $(TOP)/6_final.def $(SLICE)/views/tve_slice.lef flow/pic
 # Outside CI: needs the rumur package
 model:
 	bash model/murphi/run_models.sh $(BUILD)/model --faults
+
+include scripts/checks.mk
+include tools/eqcheck.mk
+include ci.mk
