@@ -333,8 +333,19 @@ module tve_release (
     assign held_armed     = armed[out_domain] & (armed_distance != 9'd0) & (armed_distance <= 9'd256);
     assign held_now       = watch_valid[WATCH_DELAY-1] & (watch_domain[WATCH_DELAY-1] == out_domain) & (watch_distance != 9'd0) & (watch_distance <= 9'd256);
 
+    // The check starts at the first edge with reset asserted, so that a run
+    // from a random start state is not judged before reset has acted. The
+    // initial value serves simulation only; synthesis drops the checker.
+    reg check_enable = 1'b0;
+
     always @(posedge clk) begin
-        if (verdict_valid && fresh) begin
+        if (reset) begin
+            check_enable <= 1'b1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (check_enable && verdict_valid && fresh) begin
             assert (!(held_armed || held_now) || (out_data[199:192] == 8'h40));
         end
     end

@@ -347,10 +347,19 @@ module tve_replay_queue (
         end
     end
 
-    // Checked only once reset is known low, so that a four-state run from an
-    // unknown start does not trip it before reset has acted.
+    // The check starts at the first edge with reset asserted, so that a run
+    // from a random or unknown start is not judged before reset has acted.
+    // The initial value serves simulation only; synthesis drops the checker.
+    reg check_enable = 1'b0;
+
     always @(posedge clk) begin
-        if (reset == 1'b0) begin
+        if (reset) begin
+            check_enable <= 1'b1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (check_enable && (reset == 1'b0)) begin
             assert (occupancy <= 6'd32);
         end
     end
