@@ -71,6 +71,28 @@ proc set_kit_wires {} {
     set_layer_rc -layer M9 -resistance 8.9e-3
 }
 
+# Plain fillers of every flavour, since a gap takes the implant of its row
+set filler_cells {}
+foreach vt $kit_flavours {
+    lappend filler_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+
+# The kit has no antenna rules and no diode cell, so any repair is by metal
+# bridges alone.
+proc repair_kit_antennas {} {
+    if {[check_antennas] > 0} {
+        repair_antennas -jumper_only -ratio_margin 30
+        check_antennas
+    }
+}
+
+# Share of each routing layer's tracks that global routing holds back for
+# the detailed router
+proc set_routing_adjustments {} {
+    global top_routing_layer route_adjustment
+    set_global_routing_layer_adjustment M2-$top_routing_layer $route_adjustment
+}
+
 # Cells that synthesis bars also stay out of repair
 proc set_kit_dont_use {} {
     set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_* DFFLQx4_* DFFASRHQN* DHL* DLL* ICG*}

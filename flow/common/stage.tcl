@@ -24,6 +24,8 @@ proc report_area {} {
         set area [expr {double([$master getWidth]) * [$master getHeight] / $unit / $unit}]
         if {[$master isBlock]} {
             set macro_area [expr {$macro_area + $area}]
+        } elseif {[$master getType] eq "CORE_SPACER"} {
+            continue
         } elseif {[$master getType] eq "CORE_WELLTAP"} {
             incr taps
             set tap_area [expr {$tap_area + $area}]
@@ -70,4 +72,80 @@ proc report_stage {name} {
     report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
     puts [report_area]
     puts "$name: wns [format %.1f [sta::worst_slack -max]] ps, tns [format %.1f [sta::total_negative_slack -max]] ps"
+}
+
+# Router markers as the router's own checker finds them, every kind counted,
+# with their places in the report
+proc route_markers {report} {
+    detailed_route -check_only -output_drc $report
+    set count 0
+    set in [open $report]
+    while {[gets $in line] >= 0} {
+        if {[string match "violation type:*" $line]} {
+            incr count
+        }
+    }
+    close $in
+    return $count
+}
+
+# Scan enable and mode are held by case analysis in both modes, which hides
+# the slew of their trees from repair, so they are repaired with it lifted.
+proc repair_design_with_test_nets {args} {
+    set held [get_ports {scan_en scan_mode}]
+    unset_case_analysis $held
+    repair_design {*}$args
+    set_case_analysis 0 $held
+}
+
+# The abstract's obstructions reach past the outline by the rails that
+# overhang it (23 nm), and there they short every wire of the top that meets
+# a pin from outside, so they are cut back to the outline.
+proc clip_abstract_obstructions {lef} {
+    set block [ord::get_db_block]
+    set unit [$block getDbUnitsPerMicron]
+    set die [$block getDieArea]
+    set bounds [list [expr {double([$die xMin]) / $unit}] [expr {double([$die yMin]) / $unit}] \
+        [expr {double([$die xMax]) / $unit}] [expr {double([$die yMax]) / $unit}]]
+    lassign $bounds left bottom right top
+    set in [open $lef]
+    set lines [split [read $in] \n]
+    close $in
+    set out [open $lef w]
+    set in_obstruction 0
+    foreach line $lines {
+        if {[regexp {^\s*OBS\s*$} $line]} {
+            set in_obstruction 1
+        } elseif {$in_obstruction && [regexp {^\s*END\s*$} $line]} {
+            set in_obstruction 0
+        } elseif {$in_obstruction && [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x1 y1 x2 y2]} {
+            set line [format "%sRECT  %g %g %g %g ;" $indent [expr {max($x1, $left)}] [expr {max($y1, $bottom)}] \
+                [expr {min($x2, $right)}] [expr {min($y2, $top)}]]
+        }
+        puts $out $line
+    }
+    close $out
+}
+
+# The buffers that buffer_ports put on the data ports are kept as they are,
+# since timing repair may otherwise take one out and leave a port that
+# meets logic directly.
+proc protect_port_buffers {} {
+    set names {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND}} continue
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![string match BUF* [[$inst getMaster] getName]]} continue
+            set pin [[$iterm getMTerm] getName]
+            if {([$bterm getIoType] eq "INPUT" && $pin eq "A") || ([$bterm getIoType] eq "OUTPUT" && $pin eq "Y")} {
+                lappend names [$inst getName]
+            }
+        }
+    }
+    if {[llength $names]} {
+        set_dont_touch [get_cells $names]
+    }
+    puts "ports: [llength $names] port buffers kept"
 }

@@ -21,7 +21,9 @@ set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
 # ----------------------------------------------------------------------------
 # Clock trees
 # ----------------------------------------------------------------------------
+set memory_clocks [detach_memory_clocks]
 source $flow_dir/$block_name/clock.tcl
+attach_memory_clocks $memory_clocks
 
 # Port budgets now count from the registers' mean clock arrival, so the
 # constraints are read again behind the tree.
@@ -41,4 +43,5 @@ estimate_parasitics -placement
 report_stage 4_cts
 report_clock_skew > $build_dir/reports/4_cts_skew.txt
 report_clock_latency > $build_dir/reports/4_cts_latency.txt
+report_port_registers 4_cts
 save_stage 4_cts

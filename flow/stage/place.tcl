@@ -30,11 +30,16 @@ place_spare_groups $spare_pitch [spare_extra_sites]
 protect_spares
 stitch_scan_chains
 
+# Every port that switches gets a buffer of its own, the scan outputs too,
+# so it is placed after the chains are stitched.
+buffer_ports
+protect_port_buffers
+
 # ----------------------------------------------------------------------------
 # Repair and legalisation
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement
-repair_design
+repair_design_with_test_nets -slew_margin 20
 repair_tie_fanout -separation 2 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 2 TIEHIx1_ASAP7_75t_L/H
 detailed_placement

@@ -82,7 +82,10 @@ set column_x [dict create \
     west_inner [expr {$ram_width + $memory_gap}] \
     east_inner [expr {$width - 2 * $ram_width - $memory_gap}] \
     east_outer [expr {$width - $ram_width}]]
-set stack_bottom [expr {0.048 * floor(($height - 4 * $ram_height) / 0.048)}]
+# Stacked memories keep a gap, since the lowest pin of each lies on its
+# bottom edge and a wire into it is too near the obstruction of the one below.
+set stack_pitch [expr {$ram_height + $memory_stack_gap}]
+set stack_bottom [expr {0.048 * floor(($height - 4 * $ram_height - 3 * $memory_stack_gap) / 0.048)}]
 
 dict for {stage inst} $rams {
     if {$stage < 8} {
@@ -95,7 +98,7 @@ dict for {stage inst} $rams {
         set orientation R0
     }
     place_macro -macro_name [$inst getName] -orientation $orientation \
-        -location [list [dict get $column_x $column] [expr {$stack_bottom + $row * $ram_height}]]
+        -location [list [dict get $column_x $column] [expr {$stack_bottom + $row * $stack_pitch}]]
 }
 
 # ----------------------------------------------------------------------------
@@ -160,4 +163,6 @@ set_io_pin_constraint -region [south_span 0.08 0.34] -pin_names [get_ports {disp
 set_io_pin_constraint -region [south_span 0.34 0.44] -pin_names [get_ports {core_clk core_rst_n scan_*}]
 set_io_pin_constraint -region [south_span 0.44 0.64] -pin_names [get_ports {return_*}]
 set_io_pin_constraint -region [south_span 0.64 0.88] -pin_names [get_ports {config_*}]
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2
+# Pins stand four tracks apart: at two, the top's vias onto neighbouring
+# pins broke spacing at almost every pin.
+place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2 -min_distance 4 -min_distance_in_tracks

@@ -13,10 +13,11 @@ set top_routing_layer  M6
 
 # The slice's height is set by the top: four slices and three channels fill
 # 0.8 of a die twice as wide as tall, above the band.
-set band_height        21.6
+set band_height        43.2
 set channel_width      10.8
 
 set memory_gap         4.32
+set memory_stack_gap   0.576
 set macro_halo         1.0
 set tap_distance       25
 
@@ -39,4 +40,15 @@ proc stitch_scan_chains {} {
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
-set hold_margin        5
+# Hold inside the slice reads a few ps worse in flat timing across the
+# hierarchy than alone, so the slice repairs hold to a wider margin (ps).
+set hold_margin        12
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+set route_adjustment   0.25
+
+# Worst setup slack at global route from which detailed routing may start,
+# 5% of the core period (ps)
+set route_slack_floor  34

@@ -11,7 +11,7 @@ set block_libs [list $root/build/tve_slice/views/tve_slice_CORNER.lib]
 set top_routing_layer  M7
 
 # The slice outline assumes the same band and channel.
-set band_height        21.6
+set band_height        43.2
 set channel_width      10.8
 
 set memory_gap         4.32
@@ -54,4 +54,15 @@ proc stitch_scan_chains {} {
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
-set hold_margin        5
+# Port paths into the ingress registers met hold at FF by under 1 ps with
+# 5 ps, so the top repairs to 10 (ps).
+set hold_margin        10
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+set route_adjustment   0.25
+
+# Worst setup slack at global route from which detailed routing may start,
+# 5% of the core period (ps)
+set route_slack_floor  34
