@@ -946,19 +946,60 @@ from the output register at the east edge, which is why the register block sits
 at the band's east end, with spare groups beside it for the seven gates.
 
 =====================================
-15 Measured size
+15 Measured size and frozen outline
 =====================================
 
-The table below is filled from the first synthesis of each level, and the
-outline of section 11 is then derived again from it.
+15.1 Measured size
+------------------
 
-=====================  =========================================  =========================================
-Figure                 tve_slice                                  tve_top (own)
-=====================  =========================================  =========================================
-synthesized cells      to be filled from the first synthesis      to be filled from the first synthesis
-placed instances       to be filled from the first synthesis      to be filled from the first synthesis
-cell area (um2)        to be filled from the first synthesis      to be filled from the first synthesis
-macro area (um2)       to be filled from the first synthesis      to be filled from the first synthesis
-STAGES                 to be filled from the first synthesis      (not applicable)
-core area at 62%       to be filled from the first synthesis      to be filled from the first synthesis
-=====================  =========================================  =========================================
+The figures below come from the first synthesis of each level and from the
+final layouts of runs R01, R02 and R08 (``runs/``). Cells exclude taps and fill.
+
+==========================  ==================  ==================  ===========
+Figure                      tve_slice           tve_top (own)       Run
+==========================  ==================  ==================  ===========
+first synthesis, cells      52,940              56,029              R01, R02
+synthesis at freeze, cells  56,915              53,218              R08
+placed and routed cells     64,289              64,631              R08
+taps                        2,893               4,527               R08
+cell area (um2)             10,541.6            10,468.3            R08
+macro area (um2)            5,898.8             2,094.0             LEF
+STAGES                      16                  (not applicable)
+estimate in section 9       70,000              28,000
+==========================  ==================  ==================  ===========
+
+The slice is 19% under its estimate of 70,000 instances, so STAGES stays at 16
+(the slice would go to 8 stages only above 110,000 synthesized cells). The top's
+own logic is about twice its estimate, because the status array, the
+revocation match and the release's 256-entry head read were pipelined for
+680 ps, and it stands at 95% of the planned 56,000 cells. Neither level was
+padded or cut to meet an estimate.
+
+15.2 Frozen outline
+-------------------
+
+The RTL was frozen at commit d86d220. The outline below is derived from the
+measured slice area at 62% starting utilization and from the 2:1 die with the
+keep-out. At the floorplan the slice held 61.7% of its core in cells (with
+their scan twins), taps and macros, so its core is 105.84 x 241.92 um
+(25,604.8 um2). The band was raised from 21.6 um to 43.2 um after the first top
+global route overflowed at the replay queue (run R05): 1,837 nets had to pass
+the four 16.8 um tall fakeregfile_32x46 through 1,131 tracks, since a slice
+above leaves the top only M7.
+
+==========================  ==========================================
+Quantity                    Value
+==========================  ==========================================
+band height b               43.2 um
+slice w x h                 105.84 x 241.92 um
+channel c                   10.8 um
+H = b + h                   285.12 um
+W = 2H                      570.24 um
+die_area_um2                162,586.8 (0.163 mm2)
+4w + 3c against 0.8W        455.76 um against 456.19 um
+keep-out                    x 456.19 to 570.24 um, y 190.08 to 285.12 um
+slice i origin              x = 116.64 i um, y = 43.2 um
+==========================  ==========================================
+
+After routing the slice holds 64.5% of its core (hold buffers and repair add
+2.6 points) and the top 70.8% counting the slices as macros.

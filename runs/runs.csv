@@ -1,3 +1,10 @@
-run,date,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
-R01,2026-12-25,tve_slice,e0bede0,place,13.8,0,-40.3,n/a,n/a,23514,55100,first full-size synthesis and placement; ideal clock; hold misses at memory inputs left for the tree
-R02,2026-12-25,tve_top,bef44d9,place,-10.2,-33.2,24.0,n/a,n/a,150502,56043,first top placement with the placed slice's views; ingress queue read and release head read are the long paths
+run,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
+R01,tve_slice,e0bede0,place,13.8,0,-40.3,n/a,n/a,23514,55100,first full-size synthesis (52940 cells) and placement; ideal clock
+R02,tve_top,bef44d9,place,-10.2,-33.2,24.0,n/a,n/a,150502,56043,first top placement; ingress queue read and release head read are the long paths
+R03,tve_slice,b07dd0e,place,41.4,0,n/a,n/a,n/a,24559,56915,round split over both cycles and registered ports
+R04,tve_top,4d37a06,place,21.4,0,n/a,n/a,n/a,150502,52970,after pipelining the top's long paths
+R05,tve_top,a2c377c,global route,-34.5,-1138,n/a,74635,n/a,150502,n/a,band 21.6 um overflows beside the replay queue; band raised to 43.2 um
+R06,tve_slice,a2c377c,signoff timing,19.1,0,5.1,0,0,25605,n/a,clock slew 144.7 ps at TT and scan_en slew 494 ps fail
+R07,tve_top,d86d220,detailed route,n/a,n/a,n/a,0,717-1870,162587,n/a,markers at every slice pin; abstract obstructions reach below the outline
+R08,tve_slice,d86d220,GDS and signoff timing,30.5,0,10.6,0,0,25605,64289,slice routed clean; sign-off slack and clocks pass
+R08,tve_top,d86d220,GDS and signoff timing,5.9,0,11.7,0,0,162587,64631,top routed clean after the ECO stage; sign-off slack and clocks pass
