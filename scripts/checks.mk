@@ -4,11 +4,12 @@
 
 SIMULATOR    ?= $(CURDIR)/tools/simulate.sh
 CHECK_THREADS ?= 4
+GATE_THREADS  ?= 2
 export SIMULATOR
 
 
 .PHONY: checks scan-shift scan-shift-slice scan-shift-top x-check x-check-slice \
-	x-check-top x-check-netlist flat-timing
+	x-check-top x-check-netlist flat-timing flow-gate
 
 checks: scan-shift x-check x-check-netlist flat-timing equivalence
 
@@ -43,3 +44,23 @@ x-check-netlist:
 # ----------------------------------------------------------------------------
 flat-timing:
 	THREADS=$(CHECK_THREADS) BUILD=$(CURDIR)/$(BUILD) PLATFORM_DIR=$(PLATFORM_DIR) scripts/flat_timing.sh
+
+# ----------------------------------------------------------------------------
+# Clock skew, insertion delay and slew, every corner and mode
+# ----------------------------------------------------------------------------
+.PHONY: clock-report
+
+clock-report:
+	CLOCK_JOBS=$(CHECK_THREADS) BUILD=$(CURDIR)/$(BUILD) PLATFORM_DIR=$(PLATFORM_DIR) scripts/clock_report.sh
+
+# ----------------------------------------------------------------------------
+# Routed levels against the pending list
+# ----------------------------------------------------------------------------
+# Both levels run even when the first fails.
+flow-gate:
+	@status=0; \
+	for level in tve_slice tve_top; do \
+		GATE_THREADS=$(GATE_THREADS) BUILD=$(CURDIR)/$(BUILD) PLATFORM_DIR=$(PLATFORM_DIR) \
+			scripts/flow_gate.sh $$level || status=1; \
+	done; \
+	exit $$status

@@ -1,0 +1,119 @@
+#!/usr/bin/env bash
+# ============================================================================
+# clock_report.sh  Clock skew, insertion delay and slew by corner
+# ============================================================================
+# usage: clock_report.sh [--level tve_slice|tve_top]... [--corner SS|TT|FF]...
+#        [--mode func|shift]... [--work DIR] [--netlist V --spef SPEF]
+#        [--slew-limit PS] [--spread-limit PS]
+set -u
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+build=${BUILD:-$root/build}
+export PLATFORM_DIR=${PLATFORM_DIR:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7}
+jobs=${CLOCK_JOBS:-3}
+
+usage() {
+    echo "usage: $0 [--level L]... [--corner C]... [--mode M]... [--work DIR]" \
+        "[--netlist V --spef SPEF] [--slew-limit PS] [--spread-limit PS]" >&2
+    exit 2
+}
+
+fail() {
+    echo "CLOCKS FAIL ($*)"
+    exit 1
+}
+
+levels=()
+corners=()
+modes=()
+work=""
+netlist=""
+spef=""
+while [ $# -gt 0 ]; do
+    case $1 in
+        --level)        [ $# -ge 2 ] || usage; levels+=("$2"); shift 2 ;;
+        --corner)       [ $# -ge 2 ] || usage; corners+=("$2"); shift 2 ;;
+        --mode)         [ $# -ge 2 ] || usage; modes+=("$2"); shift 2 ;;
+        --work)         [ $# -ge 2 ] || usage; work=$2; shift 2 ;;
+        --netlist)      [ $# -ge 2 ] || usage; netlist=$2; shift 2 ;;
+        --spef)         [ $# -ge 2 ] || usage; spef=$2; shift 2 ;;
+        --slew-limit)   [ $# -ge 2 ] || usage; export CLOCK_SLEW_LIMIT=$2; shift 2 ;;
+        --spread-limit) [ $# -ge 2 ] || usage; export CLOCK_SPREAD_LIMIT=$2; shift 2 ;;
+        *)              usage ;;
+    esac
+done
+[ ${#levels[@]} -gt 0 ] || levels=(tve_slice tve_top)
+[ ${#corners[@]} -gt 0 ] || corners=(SS TT FF)
+[ ${#modes[@]} -gt 0 ] || modes=(func shift)
+[ -n "$work" ] || work=$build/checks/clocks
+if [ -n "$netlist$spef" ]; then
+    [ -n "$netlist" ] && [ -n "$spef" ] && [ ${#levels[@]} -eq 1 ] \
+        || fail "--netlist and --spef go together, with one --level"
+fi
+mkdir -p "$work"
+command -v sta >/dev/null || fail "sta not found"
+
+# ----------------------------------------------------------------------------
+# One timer session a level, corner and mode
+# ----------------------------------------------------------------------------
+run_one() {
+    local level=$1 corner=$2 mode=$3
+    local design_v=${netlist:-$build/$level/6_final.v}
+    local design_spef=${spef:-$build/$level/6_final.spef}
+    local block_lib=""
+    [ $level = tve_top ] && block_lib=$build/tve_slice/views/tve_slice_$corner.lib
+    local log=$work/${level}_${corner}_$mode.log
+    for file in "$design_v" "$design_spef" $block_lib; do
+        if [ ! -s "$file" ]; then
+            echo "missing $file" > "$log"
+            return
+        fi
+    done
+    CLOCK_LEVEL=$level CLOCK_CORNER=$corner CLOCK_MODE=$mode \
+    CLOCK_NETLIST=$design_v CLOCK_SPEF=$design_spef CLOCK_BLOCK_LIB=$block_lib \
+    CLOCK_SDC=$root/constraints/$level.sdc \
+        sta -no_init -no_splash -threads 1 -exit "$root/scripts/clock_report.tcl" > "$log" 2>&1
+}
+
+for level in "${levels[@]}"; do
+    for corner in "${corners[@]}"; do
+        for mode in "${modes[@]}"; do
+            run_one $level $corner $mode &
+            while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do
+                sleep 2
+            done
+        done
+    done
+done
+wait
+
+# ----------------------------------------------------------------------------
+# Tables
+# ----------------------------------------------------------------------------
+verdict=0
+for level in "${levels[@]}"; do
+    for mode in "${modes[@]}"; do
+        for corner in "${corners[@]}"; do
+            log=$work/${level}_${corner}_$mode.log
+            echo
+            echo "$level  mode $mode  corner $corner"
+            if ! grep -q "^CLOCKS DONE $level $mode $corner " "$log"; then
+                grep -E '^Error|^missing' "$log" | head -3
+                echo "  no result, see $log"
+                verdict=1
+                continue
+            fi
+            printf "  %-9s %-9s %6s %8s %8s %8s %8s\n" clock sinks count min mean max skew
+            awk '$1 == "LATENCY" { printf "  %-9s %-9s %6d %8.1f %8.1f %8.1f %8.1f\n", $5, $6, $7, $8, $9, $10, $11 }' "$log"
+            printf "  %-9s %9s %8s %8s  %s\n" clock registers spread limit "port registers from the mean"
+            awk '$1 == "PORTSKEW" { printf "  %-9s %9d %8.1f %8.1f  %s %s\n", $5, $6, $7, $8, $9, $10 }' "$log"
+            printf "  %-9s %9s %8s %8s %6s  %s\n" clock pins worst limit over "tree slew"
+            awk '$1 == "SLEW" { printf "  %-9s %9d %8.1f %8.1f %6d  %s %s\n", $5, $6, $7, $8, $9, $10, $11 }' "$log"
+            awk '$1 == "SLEWPIN" { printf "    over: %s %s ps\n", $6, $7 }' "$log" | head -5
+            grep -q "^CLOCKS DONE .* failures 0$" "$log" || verdict=1
+        done
+    done
+done
+echo
+[ $verdict -eq 0 ] || fail "a limit is broken or a run gave no result, see $work"
+echo "CLOCKS PASS"
