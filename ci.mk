@@ -4,7 +4,15 @@
 
 CI_OUT := $(BUILD)/ci
 
-.PHONY: ci ci-model ci-function ci-flow ci-early ci-floorplan ci-equivalence signoff
+.PHONY: ci ci-model ci-function ci-flow ci-early ci-floorplan ci-equivalence signoff memory-views
+
+# Memory views for sign-off, without the platform's placeholder energy tables
+MEMORY_VIEWS := $(addprefix $(BUILD)/kit/,fakeram7_256x32.lib fakeregfile_128x64.lib fakeregfile_32x46.lib)
+
+memory-views: $(MEMORY_VIEWS)
+
+$(MEMORY_VIEWS) &: scripts/memory_views.py
+	python3 scripts/memory_views.py $(PLATFORM_DIR) $(BUILD)/kit
 
 ci: ci-model ci-function ci-flow ci-early ci-floorplan ci-equivalence
 	@echo "CI PASS"
@@ -19,7 +27,7 @@ ci-model:
 # ----------------------------------------------------------------------------
 # Lock, design description, bench, coverage and mutants at both levels
 # ----------------------------------------------------------------------------
-ci-function:
+ci-function: memory-views
 	signoff lock
 	signoff run signoff/tve_slice.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
 		--out $(CI_OUT)/slice_function
@@ -36,7 +44,7 @@ ci-flow:
 # ----------------------------------------------------------------------------
 # Constraints and taps on each placed level
 # ----------------------------------------------------------------------------
-ci-early: ci-flow
+ci-early: ci-flow memory-views
 	signoff run signoff/tve_slice.toml --early $(BUILD)/tve_slice/3_place.def -j $(THREADS) \
 		--out $(CI_OUT)/slice_early
 	signoff run signoff/tve_top.toml --early $(BUILD)/tve_top/3_place.def -j $(THREADS) \
@@ -59,7 +67,7 @@ ci-equivalence: ci-flow
 # ----------------------------------------------------------------------------
 # Every level from a clean build, then the whole sign-off and own checks
 # ----------------------------------------------------------------------------
-signoff:
+signoff: memory-views
 	rm -rf $(BUILD)/tve_slice $(BUILD)/tve_top $(BUILD)/handoff
 	$(MAKE) handoff THREADS=$(THREADS)
 	signoff run signoff/tve_slice.toml -j 4

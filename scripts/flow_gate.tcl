@@ -202,6 +202,15 @@ if {$task eq "timing"} {
     flush stdout
     set_propagated_clock [all_clocks]
 
+    # The timer passes no rising edge through a clock gate whose SE is held
+    # at 1, as in shift, and would leave its registers unclocked. The gate's
+    # clock arc does not depend on SE, so SE is held at 0 here instead.
+    foreach instance [get_cells -hierarchical *] {
+        if {![get_property $instance is_clock_gate]} continue
+        set enable [get_pins -quiet [get_full_name $instance]/SE]
+        if {[llength $enable]} { set_case_analysis 0 $enable }
+    }
+
     report_parasitic_annotation
 
     # ------------------------------------------------------------------------

@@ -24,18 +24,24 @@ sdc  = ["constraints/tve_slice.sdc"]
 # ----------------------------------------------------------------------------
 # Memories
 # ----------------------------------------------------------------------------
+# The memories' views are the platform's with their placeholder energy tables
+# taken out (scripts/memory_views.py), so that power and IR take each memory
+# at the specification's figure in power.macro_mw alone.
 [[macro]]
 name  = "fakeram7_256x32"
 model = ["rtl/macros/fakeram7_256x32.v"]
+lib   = "build/kit/fakeram7_256x32.lib"
 
 [[macro]]
 name  = "fakeregfile_128x64"
 model = ["rtl/macros/fakeregfile_128x64.v"]
+lib   = "build/kit/fakeregfile_128x64.lib"
 
 # Only the top uses it, but the bench that tests the slice in place needs its model.
 [[macro]]
 name  = "fakeregfile_32x46"
 model = ["rtl/macros/fakeregfile_32x46.v"]
+lib   = "build/kit/fakeregfile_32x46.lib"
 
 # ----------------------------------------------------------------------------
 # Scan
