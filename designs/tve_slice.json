@@ -78,7 +78,8 @@
       "+test=reset_core +seed=8",
       "+test=reset_ring +seed=9",
       "+test=reset_both +seed=10",
-      "+test=random_start +seed=11"
+      "+test=random_start +seed=11",
+      "+test=rekey_load +seed=12"
     ]
   },
   "spec": "doc/plan.rst",

@@ -37,6 +37,7 @@ module tve_ring_master (
   logic        response_valid;
   logic [7:0]  response_status;
   logic [31:0] response_data;
+  longint      response_cycle;
   logic        aborted;
   int          check_latency;
   int          responses;
@@ -64,6 +65,7 @@ module tve_ring_master (
     response_valid    = 1'b0;
     response_status   = 8'h0;
     response_data     = 32'h0;
+    response_cycle    = 0;
     aborted           = 1'b0;
     check_latency     = 0;
     responses         = 0;
@@ -183,6 +185,24 @@ module tve_ring_master (
     response_valid = 1'b0;
     outstanding    = 1'b0;
     aborted        = 1'b0;
+  endtask
+
+  // A write frame may be sent up to its last beat while the previous access
+  // is outstanding, because only a complete frame counts as a request.
+  task automatic send_prefix(input logic [7:0] address, input logic [31:0] data);
+    send_queue.push_back({1'b0, TYPE_WRITE, NODE, address});
+    send_queue.push_back({1'b0, data[31:16]});
+  endtask
+
+  task automatic finish_write(input logic [15:0] last_beat);
+    if (outstanding)
+      fail("second access to this node while one is outstanding");
+    outstanding           = 1'b1;
+    outstanding_write     = 1'b1;
+    response_valid        = 1'b0;
+    aborted               = 1'b0;
+    request_sampled_valid = 1'b0;
+    send_queue.push_back({1'b0, last_beat});
   endtask
 
   task automatic access(input logic write, input logic [7:0] address, input logic [31:0] wdata,
@@ -316,6 +336,7 @@ module tve_ring_master (
       if (request_sampled_valid && frame_start - request_sampled_ring > max_response_cycles)
         max_response_cycles = frame_start - request_sampled_ring;
       response_valid  = 1'b1;
+      response_cycle  = frame_start;
       response_status = frame[0][7:0];
       response_data   = kind == TYPE_READ_RSP ? {frame[1], frame[2]} : 32'h0;
       responses       = responses + 1;

@@ -27,6 +27,10 @@ module tve_scoreboard
   // uncertain order of simultaneous core and ring edges
   localparam longint KILL_BOUND = 13;
 
+  // Contention only lengthens the 147-cycle latency budget, so an earlier
+  // verdict means a request was released before its token returned
+  localparam longint MIN_LATENCY = 140;
+
   change_t       history [128][$];
   logic [191:0]  expected_request [$];
   longint        expected_accept [$];
@@ -40,6 +44,7 @@ module tve_scoreboard
   longint        released_since_reset;
   longint        flushed;
   longint        max_latency;
+  longint        min_latency;
   longint        code_count [256];
   logic [7:0]    exact_bits_seen;
   logic          verbose;
@@ -53,6 +58,7 @@ module tve_scoreboard
     released_since_reset = 0;
     flushed              = 0;
     max_latency          = 0;
+    min_latency          = NEVER;
     exact_bits_seen      = 8'h00;
     verbose              = 1'b0;
     foreach (code_count[i])
@@ -257,6 +263,11 @@ module tve_scoreboard
       exact_bits_seen |= code;
     if (cycle - accepted > max_latency)
       max_latency = cycle - accepted;
+    if (present_since - accepted < min_latency)
+      min_latency = present_since - accepted;
+    if (present_since - accepted < MIN_LATENCY)
+      fail($sformatf("domain %0d accepted at %0d presented at %0d, sooner than its token can be computed",
+                     r.domain, accepted, present_since));
     code_count[code] = code_count[code] + 1;
     if (verbose)
       $display("verdict domain %0d code %02h latency %0d", r.domain, code, cycle - accepted);

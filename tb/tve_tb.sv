@@ -556,6 +556,8 @@ module tve_tb;
   // --------------------------------------------------------------------------
 
   longint core_assert;
+  longint core_assert_ring;
+  int     answered_by_reset;
   int     reads_in_reset;
   longint core_release;
 
@@ -563,6 +565,7 @@ module tve_tb;
     #(phase * 1ns);
     core_rst_n = 1'b0;
     core_assert = cycle;
+    core_assert_ring = u_ring.ring_cycle;
     #((core_period * CORE_RESET_CYCLES + phase) * 1ns);
     core_rst_n = 1'b1;
     core_release = cycle;
@@ -617,7 +620,7 @@ module tve_tb;
              u_ring.responses, u_ring.pass_through);
     $display("%s: longest ring response %0d ring cycles after the last request beat", test,
              u_ring.max_response_cycles);
-    $display("%s: %0d core cycles, latency at most %0d cycles", test, cycle, u_score.max_latency);
+    $display("%s: %0d core cycles, latency %0d to %0d cycles", test, cycle, u_score.min_latency, u_score.max_latency);
     u_score.report_codes();
     if (failures == 0 && u_score.failures == 0 && u_ring.failures == 0 && u_checks.failures == 0)
       $display("BENCH PASS");
@@ -645,6 +648,7 @@ module tve_tb;
       "reset_ring":   test_reset_ring();
       "reset_both":   test_reset_both();
       "random_start": test_random_start();
+      "rekey_load":   test_rekey_load();
       default:        fail($sformatf("unknown test %s", test));
     endcase
   endtask
@@ -684,12 +688,27 @@ module tve_tb;
     int     domains [3] = '{5, 100, 60};
     longint verdicts_before;
     longint start;
+    logic   rekey_done;
+    int     during_window;
     watchdog_limit = 25000;
     setup_domain(5, 12'h005, 3'b111);
     setup_domain(100, 12'h0aa, 3'b101);
     wait_cycles(50);
     u_score.max_latency = 0;
+
+    // An idle domain is rekeyed meanwhile. Its window opens in every slice,
+    // and the lone requests of other domains must not notice it.
+    rekey_done     = 1'b0;
+    during_window  = 0;
+    fork
+      begin
+        key_domain(44, random_key(), 0);
+        rekey_done = 1'b1;
+      end
+    join_none
     for (int i = 0; i < 40; i++) begin
+      if (!rekey_done && u_score.history[44].size() != 0 && u_score.history[44][0].t_open != NEVER)
+        during_window++;
       verdicts_before = u_score.accepted_verdicts;
       send_request(domains[i % 3], (i % 4 == 3) ? $urandom_range(KIND_RANDOM, KIND_TAG) : KIND_PASS);
       start = cycle;
@@ -702,6 +721,10 @@ module tve_tb;
       end
       wait_cycles($urandom_range(9));
     end
+    wait (rekey_done);
+    $display("latency: %0d lone requests sent while domain 44's window was open", during_window);
+    if (during_window < 10)
+      fail($sformatf("only %0d lone requests met the open window", during_window));
     $display("FIGURE latency_cycles %0d", u_score.max_latency);
     if (u_score.max_latency > LATENCY_LIMIT)
       fail($sformatf("latency %0d cycles above %0d", u_score.max_latency, LATENCY_LIMIT));
@@ -1047,6 +1070,7 @@ module tve_tb;
     logic [31:0] data;
     watchdog_limit = 40000;
     reads_in_reset = 0;
+    answered_by_reset = 0;
     setup_domain(7, 12'h007, 3'b111);
     traffic_domains        = '{7, 90};
     traffic_error_percent  = 10;
@@ -1066,8 +1090,7 @@ module tve_tb;
       join
       if (i != 0) begin
         u_ring.wait_response(got, status, data);
-        if (!got || !(status == STATUS_OK || status == STATUS_RESET))
-          fail($sformatf("access across a core reset: got %0b status %0d", got, status));
+        check_outstanding_answer(got, status, "access across a core reset");
       end
       first_access_after_core_reset();
       busy_sampled = 0;
@@ -1089,12 +1112,9 @@ module tve_tb;
       wait_cycles(offset);
       fork
         core_reset_pulse(0.05 + real'(offset % 7) * 0.09);
-        begin
-          u_ring.wait_response(got, status, data);
-          if (!got || !(status == STATUS_OK || status == STATUS_RESET))
-            fail($sformatf("write %0d cycles into its crossing: got %0b status %0d", offset, got, status));
-        end
+        u_ring.wait_response(got, status, data);
       join
+      check_outstanding_answer(got, status, $sformatf("write %0d cycles into its crossing", offset));
       first_access_after_core_reset();
       busy_sampled = 0;
       wait_engine_ready();
@@ -1104,15 +1124,52 @@ module tve_tb;
 
     if (reads_in_reset == 0)
       fail("no read landed inside a core reset");
+    $display("reset_core: %0d outstanding writes answered with status 2", answered_by_reset);
+    if (answered_by_reset == 0)
+      fail("no outstanding write was answered by a core reset");
 
-    // working again after reset
+    // A core reset leaves the side tables as they were. Hold indices 0 to 7
+    // are spread over every slot, each group sent 140 cycles after a reset,
+    // when a token that the reset failed to clear would have left its slot.
+    // Sparse requests then follow a reset, so such a token would release
+    // one of them sooner than it can be computed.
     traffic_on = 1'b0;
     wait_drained(3000);
+    for (int delay = 0; delay < 32; delay++) begin
+      core_reset_pulse(0.1);
+      wait_cycles(140 + delay);
+      for (int i = 0; i < 8; i++)
+        send_request(7, KIND_PASS);
+      wait_drained(1000);
+    end
+    core_reset_pulse(0.1);
+    wait_cycles(16);
+    for (int i = 0; i < 8; i++) begin
+      send_request(7, KIND_PASS);
+      wait_cycles(14);
+    end
+    wait_drained(1000);
+    wait_engine_ready();
+
+    // working again after reset
     setup_domain(7, 12'h070, 3'b111);
     traffic_error_percent = 0;
     traffic_on            = 1'b1;
     wait_cycles(800);
     reg_check(REG_STATUS, 32'h0003_0003, 32'h0);
+  endtask
+
+  // An access outstanding when a core reset stops the ring side, about 5
+  // ring cycles after the pin falls, is answered once and with status 2.
+  // A response seen 8 ring cycles after the pin fell was made after the stop.
+  task automatic check_outstanding_answer(input logic got, input logic [7:0] status, input string what);
+    if (!got || !(status == STATUS_OK || status == STATUS_RESET))
+      fail($sformatf("%s: got %0b status %0d", what, got, status));
+    else if (status != STATUS_RESET && u_ring.response_cycle >= core_assert_ring + 8)
+      fail($sformatf("%s: status %0d in a response %0d ring cycles after the core reset pin fell", what, status,
+                     u_ring.response_cycle - core_assert_ring));
+    if (got && status == STATUS_RESET)
+      answered_by_reset++;
   endtask
 
   // Status 2 lasts about 7 ring cycles after the synchronised core reset
@@ -1290,6 +1347,204 @@ module tve_tb;
     traffic_error_percent = 0;
     traffic_on            = 1'b1;
     wait_cycles(800);
+  endtask
+
+  // Rekeys under full load of another domain
+  task automatic test_rekey_load();
+    watchdog_limit = 60000;
+    setup_domain(21, 12'h015, 3'b111);
+    setup_domain(22, 12'h016, 3'b111);
+    hold_full_behind_window(22, 21, 200);
+    hold_full_behind_window(22, 21, 70);
+    commit_under_load(22, 21);
+  endtask
+
+  // The oldest held request is parked under a rekey window while requests
+  // of another domain fill the other 255 entries, so the next free index is
+  // the parked request's own. Its descriptor must survive until its verdict.
+  task automatic hold_full_behind_window(input int domain, input int other, input int index);
+    domain_state_t     state;
+    logic [0:31][31:0] round_keys;
+    int                next;
+    longint            start;
+    traffic_on = 1'b0;
+    wait_drained(3000);
+    next = int'(u_score.accepted_requests % 256);
+    for (int i = 0; i < (index - next + 256) % 256; i++)
+      send_request(other, KIND_PASS);
+    wait_drained(3000);
+
+    round_keys       = expand_key(random_key());
+    state            = u_score.latest(domain);
+    state.committed  = 1'b1;
+    state.round_keys = round_keys;
+    u_score.change_start(domain, 1'b0, state);
+    reg_write(REG_KEY_DATA, round_keys[0], STATUS_OK);
+    reg_write(REG_KEY_CMD, {16'h0, 1'b0, 7'(domain), 3'b0, 5'd0}, STATUS_OK);
+    u_score.change_open(domain);
+    if (int'(u_score.accepted_requests % 256) != index)
+      fail($sformatf("next hold index %0d, expected %0d", u_score.accepted_requests % 256, index));
+    send_request(domain, KIND_PASS);
+    for (int i = 0; i < 300; i++)
+      send_request(other, KIND_PASS);
+    start = cycle;
+    while (u_score.outstanding() < 256 && cycle - start < 2000)
+      @(posedge core_clk);
+    wait_cycles(200);
+    if (u_score.outstanding() < 256 || u_score.outstanding() > 260)
+      fail($sformatf("%0d requests held behind a parked one, expected 256 and at most the ingress stages",
+                     u_score.outstanding()));
+
+    for (int round = 1; round < 32; round++) begin
+      reg_write(REG_KEY_DATA, round_keys[round], STATUS_OK);
+      reg_write(REG_KEY_CMD, {16'h0, 1'b0, 7'(domain), 3'b0, 5'(round)}, STATUS_OK);
+    end
+    reg_write(REG_KEY_CMD, {15'h0, 1'b1, 1'b0, 7'(domain), 8'h0}, STATUS_OK);
+    u_score.change_end(domain, 1'b0);
+    wait_drained(3000);
+  endtask
+
+  // Every slice ring carries the other domain at full rate, so key writes
+  // wait for idle memory cycles. The last sixteen round keys are equal and
+  // their commands are chained, each completed as soon as the one before is
+  // answered, the commit and the command after it too. That command is a
+  // key write of the same domain, refused while the commit is pending, or an
+  // epoch write of the loaded domain.
+  task automatic commit_under_load(input int domain, input int other);
+    domain_state_t     state;
+    logic [0:31][31:0] round_keys;
+    logic [31:0]       commands [$];
+    logic [31:0]       tail;
+    logic              got;
+    logic [7:0]        status;
+    logic [31:0]       data;
+    logic [31:0]       status_word;
+    longint            sampled;
+    longint            slowest;
+    int                pending_key;
+    int                pending_epoch;
+    int                refused;
+    longint            passes;
+    longint            revoked_before;
+    logic [11:0]       epoch;
+    traffic_domains        = '{other};
+    traffic_error_percent  = 0;
+    traffic_depth          = 8;
+    u_driver.valid_percent = 100;
+    ready_percent          = 100;
+    traffic_on             = 1'b1;
+    wait_cycles(400);
+    pending_key    = 0;
+    pending_epoch  = 0;
+    refused        = 0;
+    slowest        = 0;
+    revoked_before = u_score.code_count[CODE_REVOKED];
+    epoch          = 12'h015;
+    for (int trial = 0; trial < 6; trial++) begin
+      round_keys = expand_key(random_key());
+      for (int round = 17; round < 32; round++)
+        round_keys[round] = round_keys[16];
+      state            = u_score.latest(domain);
+      state.committed  = 1'b1;
+      state.round_keys = round_keys;
+      u_score.change_start(domain, 1'b0, state);
+      for (int round = 0; round < 16; round++) begin
+        reg_write(REG_KEY_DATA, round_keys[round], STATUS_OK);
+        reg_write(REG_KEY_CMD, {16'h0, 1'b0, 7'(domain), 3'b0, 5'(round)}, STATUS_OK);
+        if (round == 0)
+          u_score.change_open(domain);
+      end
+      reg_write(REG_KEY_DATA, round_keys[16], STATUS_OK);
+
+      // rounds 30 down to 16, so that no idle cycle serves two writes, and
+      // round 31 at stage 15 last, ahead of the commit
+      commands.delete();
+      for (int round = 30; round >= 16; round--)
+        commands.push_back({16'h0, 1'b0, 7'(domain), 3'b0, 5'(round)});
+      commands.push_back({16'h0, 1'b0, 7'(domain), 3'b0, 5'd31});
+      commands.push_back({15'h0, 1'b1, 1'b0, 7'(domain), 8'h0});
+      u_ring.start_access(1'b1, REG_KEY_CMD, commands[0]);
+      for (int i = 0; i < commands.size(); i++) begin
+        if (i + 1 < commands.size())
+          u_ring.send_prefix(REG_KEY_CMD, commands[i + 1]);
+        else if (trial % 2 == 0)
+          u_ring.send_prefix(REG_KEY_CMD, {16'h0, 1'b0, 7'(domain), 3'b0, 5'd16});
+        else
+          u_ring.send_prefix(REG_EPOCH, epoch_word(other, epoch + 12'h001, 3'b111));
+        u_ring.wait_response(got, status, data);
+        if (!got || status != STATUS_OK)
+          fail($sformatf("chained key command %0d: got %0b status %0d", i, got, status));
+        if (u_ring.response_cycle - u_ring.request_sampled_ring > slowest)
+          slowest = u_ring.response_cycle - u_ring.request_sampled_ring;
+        if (i + 1 < commands.size())
+          u_ring.finish_write(commands[i + 1][15:0]);
+      end
+      u_score.change_end(domain, 1'b0);
+
+      if (trial % 2 == 0) begin
+        // round 16 again, with KEY_DATA unchanged
+        u_ring.finish_write({1'b0, 7'(domain), 3'b0, 5'd16});
+        u_ring.wait_response(got, status, data);
+        reg_read(REG_STATUS, status_word);
+        $display("rekey_load: trial %0d key write after the commit: status %0d, STATUS %08h", trial, status,
+                 status_word);
+        if (!got)
+          fail("key write after the commit lost its response");
+        if (status_word[1]) begin
+          pending_key++;
+          if (status != STATUS_REFUSED || !status_word[16])
+            fail($sformatf("key write behind a pending commit: status %0d, STATUS %08h", status, status_word));
+        end
+        if (status == STATUS_REFUSED) begin
+          refused++;
+          if (!status_word[16])
+            fail("refused key write did not set REFUSED");
+        end
+        if (status != STATUS_OK && status != STATUS_REFUSED)
+          fail($sformatf("key write behind a commit: status %0d", status));
+        if (status == STATUS_OK) begin
+          if (!(status_word[0] && !status_word[1] && status_word[14:8] == 7'(domain)))
+            fail($sformatf("accepted key write left STATUS %08h", status_word));
+          reg_write(REG_KEY_CMD, {15'h0, 1'b1, 1'b0, 7'(domain), 8'h0}, STATUS_OK);
+        end
+      end
+      else begin
+        epoch = epoch + 12'h001;
+        state               = u_score.latest(other);
+        state.epoch_written = 1'b1;
+        state.epoch         = epoch;
+        state.ceiling       = 3'b111;
+        u_score.change_start(other, 1'b1, state);
+        tail = epoch_word(other, epoch, 3'b111);
+        u_ring.finish_write(tail[15:0]);
+        u_ring.wait_request_sampled(sampled);
+        u_score.epoch_sampled(other, sampled);
+        u_ring.wait_response(got, status, data);
+        if (!got || status != STATUS_OK)
+          fail($sformatf("EPOCH write after the commit: got %0b status %0d", got, status));
+        reg_read(REG_STATUS, status_word);
+        $display("rekey_load: trial %0d epoch write after the commit: STATUS %08h", trial, status_word);
+        if (status_word[1])
+          pending_epoch++;
+      end
+      do
+        reg_read(REG_STATUS, status_word);
+      while (status_word[1] || status_word[0]);
+      reg_write(REG_STATUS, 32'h0001_0000, STATUS_OK);
+
+      // the chained keys are in use
+      passes = u_score.code_count[0];
+      traffic_domains = '{other, domain};
+      wait_cycles(600);
+      traffic_domains = '{other};
+      if (u_score.code_count[0] - passes < 300)
+        fail($sformatf("only %0d passes with the chained keys", u_score.code_count[0] - passes));
+    end
+    $display("rekey_load: %0d key writes refused behind a commit, commit pending seen after %0d key writes and %0d epoch writes",
+             refused, pending_key, pending_epoch);
+    $display("rekey_load: slowest chained key command answered %0d ring cycles after its last beat", slowest);
+    if (u_score.code_count[CODE_REVOKED] == revoked_before)
+      fail("the epoch writes killed no held request");
   endtask
 
   // From whatever state the simulator starts in
