@@ -37,8 +37,9 @@ foreach memory {fakeram7_256x32 fakeregfile_128x64 fakeregfile_32x46} {
 
 # Every flop must have a scan twin (SDFH, SDFL) for the swap after the
 # floorplan, so DFFHQx4, DFFLQx4, the set/reset flop and latches are barred.
-# The small and fractional drives are barred as in the platform, for routing.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_* DFFLQx4_* DFFASRHQN* DHL* DLL*}
+# The small and fractional drives are barred as in the platform, for routing,
+# and the clock inverters are kept for the clock trees.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_* DFFLQx4_* DFFASRHQN* DHL* DLL* CKINVDC*}
 set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
 
 # ----------------------------------------------------------------------------

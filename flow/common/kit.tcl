@@ -93,7 +93,9 @@ proc set_routing_adjustments {} {
     set_global_routing_layer_adjustment M2-$top_routing_layer $route_adjustment
 }
 
-# Cells that synthesis bars also stay out of repair
+# Cells that synthesis bars also stay out of repair. The clock inverters
+# (CKINVDC) and gates belong to the clock trees alone, which are built from
+# the buffers named there, so data repair may not use them.
 proc set_kit_dont_use {} {
-    set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_* DFFLQx4_* DFFASRHQN* DHL* DLL* ICG*}
+    set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_* DFFLQx4_* DFFASRHQN* DHL* DLL* ICG* CKINVDC*}
 }

@@ -129,26 +129,53 @@ proc scan_flops_by_place {clock_port pitch} {
     return $ordered
 }
 
-# A scan output that the RTL ties low is taken off its tie and put on the
-# chain's last net; a tie left without loads goes.
+# Loads on a net: input pins of instances and output ports
+proc net_loads {net} {
+    set loads [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            incr loads
+        }
+    }
+    return $loads
+}
+
+# A scan output that the RTL ties low reaches its port through a tie and,
+# after synthesis, a port buffer. The port is put on the chain's last net,
+# and the tie and buffers left without loads go, so that the port has one
+# driver and no dangling cells stay on the old net.
 proc drive_port {port_name net} {
     set block [ord::get_db_block]
     set port [$block findBTerm $port_name]
     set old_net [$port getNet]
+    set pending {}
     if {$old_net ne "NULL"} {
         $port disconnect
-        set iterms [$old_net getITerms]
-        if {[llength $iterms] == 1} {
-            set tie [[lindex $iterms 0] getInst]
-            if {[string match TIE* [[$tie getMaster] getName]]} {
-                odb::dbInst_destroy $tie
+        lappend pending $old_net
+    }
+    set removed 0
+    while {[llength $pending]} {
+        set old [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        if {[net_loads $old]} continue
+        foreach iterm [$old getITerms] {
+            set inst [$iterm getInst]
+            if {![regexp {^(BUF|TIE)} [[$inst getMaster] getName]]} continue
+            foreach input [$inst getITerms] {
+                set input_net [$input getNet]
+                if {$input_net ne "NULL" && ![$input isOutputSignal] && [$input_net getSigType] eq "SIGNAL"} {
+                    lappend pending $input_net
+                }
             }
+            odb::dbInst_destroy $inst
+            incr removed
         }
-        if {![llength [$old_net getITerms]] && ![llength [$old_net getBTerms]]} {
-            odb::dbNet_destroy $old_net
+        if {![llength [$old getITerms]] && ![llength [$old getBTerms]]} {
+            odb::dbNet_destroy $old
         }
     }
     $port connect $net
+    puts "scan: $port_name driven by the chain, $removed tie and buffer cells taken off"
 }
 
 # One chain from scan_in to scan_out through the flops given

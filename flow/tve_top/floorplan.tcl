@@ -38,10 +38,12 @@ swap_scan_flops scan_en
 # Fuse keep-out
 # ----------------------------------------------------------------------------
 # Rows stop at 0.8 W where they meet the keep-out, and M1 to M5 are blocked
-# there, so no cell, rail or strap below M6 enters it.
+# there, so no cell, rail or strap below M6 enters it. The row whose top
+# rail lies on the keep-out's lower edge stops there too: east of 0.8 W no
+# via could reach that rail without entering the blocked area.
 foreach row [$block getRows] {
     set box [$row getBBox]
-    if {[$box yMax] <= [to_dbu $keepout_y]} continue
+    if {[$box yMax] < [to_dbu $keepout_y]} continue
     set name [$row getName]
     set site [$row getSite]
     set origin [$row getOrigin]
@@ -127,7 +129,10 @@ tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_L -endcap_mast
 # ----------------------------------------------------------------------------
 # Rails and M5/M6 straps where the top has rows, M7 over the whole die to
 # reach the slices' M6 pins, and M8/M9 feed straps for the pads. Vias between
-# the upper straps get wider cut pitches to keep V6 and V8 spacing.
+# the upper straps get wider cut pitches to keep V6 and V8 spacing. The
+# straps stand at half the pitch that was first tried (M5/M6 2.7 um, M7
+# 5.4 um, M8/M9 16.2 um), since the static drop with the pads' feed points
+# was 8% on VDD and 18% on VSS at the full pitch.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -136,9 +141,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch $feed_pitch -offset 4.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch $feed_pitch -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
@@ -151,6 +156,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name memories -voltage_domains CORE -macro -cells {fakeregfile_128x64 fakeregfile_32x46} \
     -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M5 M6}
 
 # The slices' supply pins are M6 straps, met by the top's M7.
 define_pdn_grid -name slices -voltage_domains CORE -macro -cells tve_slice \

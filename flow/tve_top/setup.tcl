@@ -19,8 +19,9 @@ set macro_halo         1.0
 set slice_halo         1.0
 set tap_distance       25
 
-# Feed straps on M8 and M9, one pair at most 35 um apart per rail
-set feed_pitch         32.4
+# Feed straps on M8 and M9, a pair every 16.2 um, so that pads at most
+# 35 um apart per rail each land on a strap of their rail
+set feed_pitch         16.2
 
 # ----------------------------------------------------------------------------
 # Placement
