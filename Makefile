@@ -13,7 +13,7 @@ all: handoff
 
 .DELETE_ON_ERROR:
 .PHONY: all FORCE model synth-slice synth-top floorplan-slice floorplan-top \
-	place-slice place-top views-slice cts-slice cts-top grt-slice grt-top \
+	place-slice place-top views-slice views-top cts-slice cts-top grt-slice grt-top \
 	route-slice route-top eco-slice eco-top final-slice final-top gds-slice gds-top \
 	handoff pictures
 
@@ -213,6 +213,21 @@ $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef $(TOP)/6_final.sdc: $(TO
 $(TOP)/6_final.gds: $(TOP)/6_final.def $(SLICE)/6_final.gds $(SLICE)/views/tve_slice.lef
 	$(call stream,tve_top,$(TOP),$(KIT_LEFS) $(SLICE)/views/tve_slice.lef,$(KIT_GDS) $(SLICE)/6_final.gds)
 
+# Views of the routed top for chip integration, made as the slice's are
+views-top: $(TOP)/views/tve_top.lef $(TOP)/views/tve_top_SS.lib \
+	$(TOP)/views/tve_top_TT.lib $(TOP)/views/tve_top_FF.lib
+
+$(TOP)/views/tve_top.sdc: constraints/tve_top.sdc
+	@mkdir -p $(@D)
+	grep -v set_driving_cell $< > $@
+$(TOP)/stamps/views: $(TOP)/6_final.odb $(TOP)/views/tve_top.sdc $(FLOW_LIB) \
+	flow/stage/views.tcl flow/tve_top/setup.tcl FORCE
+	$(stamp)
+$(TOP)/views/tve_top.lef: $(TOP)/stamps/views
+	$(call layout,tve_top,flow/stage/views.tcl,$(TOP)/logs/7_views_LEF.log,VIEW=LEF)
+$(TOP)/views/tve_top_%.lib: $(TOP)/stamps/views
+	$(call layout,tve_top,flow/stage/views.tcl,$(TOP)/logs/7_views_$*.log,VIEW=$*)
+
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
@@ -221,7 +236,8 @@ HANDOFF_FILES := \
 	$(HANDOFF)/tve_slice.gds $(HANDOFF)/tve_slice.lef $(HANDOFF)/tve_slice_SS.lib \
 	$(HANDOFF)/tve_slice_TT.lib $(HANDOFF)/tve_slice_FF.lib $(HANDOFF)/tve_slice.v \
 	$(HANDOFF)/tve_slice.spef $(HANDOFF)/tve_slice.sdc \
-	$(HANDOFF)/tve_top.gds $(HANDOFF)/tve_top.v $(HANDOFF)/tve_top.spef $(HANDOFF)/tve_top.sdc
+	$(HANDOFF)/tve_top.gds $(HANDOFF)/tve_top.v $(HANDOFF)/tve_top.spef $(HANDOFF)/tve_top.sdc \
+	$(HANDOFF)/tve_top.lef $(HANDOFF)/tve_top_SS.lib $(HANDOFF)/tve_top_TT.lib $(HANDOFF)/tve_top_FF.lib
 
 handoff: $(HANDOFF_FILES)
 
@@ -241,6 +257,12 @@ $(HANDOFF)/tve_slice.lef: $(SLICE)/views/tve_slice.lef
 	@mkdir -p $(@D)
 	cp $< $@
 $(HANDOFF)/tve_slice_%.lib: $(SLICE)/views/tve_slice_%.lib
+	@mkdir -p $(@D)
+	cp $< $@
+$(HANDOFF)/tve_top.lef: $(TOP)/views/tve_top.lef
+	@mkdir -p $(@D)
+	cp $< $@
+$(HANDOFF)/tve_top_%.lib: $(TOP)/views/tve_top_%.lib
 	@mkdir -p $(@D)
 	cp $< $@
 

@@ -7,7 +7,6 @@
     "rtl/common/tve_sync2.v",
     "rtl/mem/tve_ram_256x32.v",
     "rtl/mem/tve_rf_128x64.v",
-    "rtl/mem/tve_rf_32x46.v",
     "rtl/slice/tve_config_port.v",
     "rtl/slice/tve_link_receiver.v",
     "rtl/slice/tve_return_sender.v",
@@ -36,6 +35,7 @@
   "bench": {
     "top": "tve_tb",
     "files": [
+      "rtl/mem/tve_rf_32x46.v",
       "rtl/top/tve_async_fifo.v",
       "rtl/top/tve_config_pipe.v",
       "rtl/top/tve_control.v",

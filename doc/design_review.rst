@@ -10,9 +10,10 @@ TVE design review
 The plan was reviewed against the requirements by reviewers who had no part in
 it, and each finding below was worked as a concrete failing case. The fix is now
 part of the specification (``doc/plan.rst``) and the interface specification
-(``doc/interface.rst``). Bench runs are named by their purpose (bench run
-workload, rekey, revoke, reset, registers, latency), and the names may change
-when the testbench is written. DR-1 to DR-13 came from the first review, DR-14
+(``doc/interface.rst``). Bench runs are the testbench's twelve runs (workload, latency, rekey,
+revoke, backpressure, errors, registers, reset_core, reset_ring, reset_both,
+random_start and rekey_load), and "bench run reset" stands for the three reset
+runs. DR-1 to DR-13 came from the first review, DR-14
 to DR-18 from a second review of the plan, and DR-19 on were found while the
 specification was written.
 
@@ -155,8 +156,13 @@ specification was written.
      - Once a commit is taken, every round-key write and commit is refused,
        the same domain included, until all four slices have closed.
      - Both protocol models, whose write-behind-commit fault gives the
-       counterexample. Bench run registers, a second rekey right after a
-       commit, expecting status 1 and REFUSED and then a clean second rekey.
+       counterexample. The control unit test (``tb/unit/tve_control_tb.sv``),
+       which fails when the refusal behind a pending commit is removed. The
+       top-level bench runs registers and rekey_load check the refusal
+       whenever STATUS shows the commit pending, but in them the slices
+       close within about 50 core cycles, before the next ring command
+       arrives, so that state was never reached at the top level (listed as a
+       weakness in ``doc/verification.rst``).
    * - DR-16
      - The command FIFO is empty with both pointers at 13. A ring reset clears
        the write pointer at once, and the reset request reaches the core later

@@ -6,6 +6,7 @@ set block_name $::env(BLOCK)
 set build_dir $::env(BUILD_DIR)
 set view $::env(VIEW)
 set flow_dir [file normalize [file join [file dirname [info script]] ..]]
+set root [file dirname $flow_dir]
 foreach script [lsort [glob $flow_dir/common/*.tcl]] {
     source $script
 }
