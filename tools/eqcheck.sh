@@ -84,16 +84,18 @@ gatesyn ref --top $level "${lib_args[@]}" "${boxes[@]}" --remove-port scan_out -
     --findings in/findings.txt -o in/ref.v "${sources[@]}" > ref.log 2>&1 \
     || { tail -20 ref.log; fail "reference not written"; }
 
-# Netlist copy without scan_out and without cells that have no pins
+# Netlist copy without scan_out and without cells that have no pins. A cell
+# that drives the port (its output buffer) drives a dangling wire instead.
 awk '
     /^module / { header = 1 }
     header && /^ *scan_out,?$/ { next }
     header && /\);$/ { header = 0 }
-    /^ *output .*scan_out;$/ { next }
+    /^ *output .*scan_out;$/ { sub(/output/, "wire"); sub(/scan_out;/, "scan_out_cut;"); print; next }
     /^ *assign scan_out(\[[0-9]+\])? = / { next }
     /^ *(FILLER|TAPCELL|DECAP)[A-Za-z0-9_]* [^ ]+ \(\);$/ { next }
     { print }
-' "$netlist" > in/net.v || fail "netlist copy"
+' "$netlist" | sed -E 's/\.([A-Za-z0-9_]+)\(scan_out(\[[0-9]+\])?\)/.\1(scan_out_cut\2)/g' > in/net.v \
+    || fail "netlist copy"
 ! grep -qE '^ *(output (\[[0-9:]+\] )?)?scan_out[,;)]|assign scan_out' in/net.v \
     || fail "scan_out left in the netlist copy"
 cp -r "$stages" in/stages || fail "synthesis stages not copied"
