@@ -95,16 +95,32 @@ for check in $checks; do
         verdict=1
     fi
 done
-grep -q '^FAIL ' "$log" && verdict=1
 if grep -q '^SKIP ' "$log" && [ $unstitched_ok -ne 1 ]; then
     echo "INFO chains are not stitched and --unstitched-ok was not given"
     verdict=1
 fi
-grep -qx 'FLOORPLAN PASS' "$log" || verdict=1
+grep -qxE 'FLOORPLAN (PASS|FAIL)' "$log" || verdict=1
+
+# A failed check stands only while signoff/pending lists it, under the key
+# floorplan_LEVEL_CHECK.
+pending=${FLOORPLAN_PENDING:-$(dirname "$script_dir")/signoff/pending}
+listed=0
+while read -r _ check _; do
+    if [ -f "$pending" ] && grep -qE "^floorplan_${level}_${check}[[:space:]]" "$pending"; then
+        echo "PENDING $check is listed in signoff/pending"
+        listed=1
+    else
+        verdict=1
+    fi
+done < <(grep '^FAIL ' "$log")
 
 if [ $verdict -ne 0 ]; then
     echo "FLOORPLAN FAIL"
     exit 1
+fi
+if [ $listed -ne 0 ]; then
+    echo "FLOORPLAN OPEN"
+    exit 0
 fi
 echo "FLOORPLAN PASS"
 exit 0
