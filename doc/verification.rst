@@ -66,8 +66,9 @@ the top, and 100% of both in the slice (sign-off's coverage check, runs R09 and
 the slice's function run before it).
 
 Sign-off's mutant check drew 30 mutants over all modules and 20 more in
-control logic at each level. The last top draw caught 30 of 30 and 19 of 20,
-with one of each proved equivalent. The survivors and what became of them are
+control logic at each level. The last top draw before the bench's changes
+caught 30 of 30 and 19 of 20, with one of each proved equivalent, and the
+slice's draw of run R09 caught 93.3% and 90.0%. The survivors and what became of them are
 listed below.
 
 =======================================  ===================================================================
