@@ -286,5 +286,5 @@ model:
 	bash model/murphi/run_models.sh $(BUILD)/model --faults
 
 include scripts/checks.mk
-include tools/eqcheck.mk
+include tools/equivalence.mk
 include ci.mk

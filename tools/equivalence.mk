@@ -1,5 +1,5 @@
 # ============================================================================
-# eqcheck.mk  Equivalence of each level's last netlist with the RTL
+# equivalence.mk  Equivalence of each level's last netlist with the RTL
 # ============================================================================
 
 EQCHECK_THREADS ?= 4
