@@ -56,17 +56,29 @@ listed, all of them the two crossing FIFOs and the reset handshake::
 
 The Gray pointers and handshake levels were listed as synchronisers and the
 FIFO words as qualified by them (8b195b4), and a crossings run on the same
-layout then passed (5 of 5). The
-remaining checks of the run are given below as they finished.
+layout then passed (5 of 5). The top's levels check failed too, because the
+slice's run above says FAIL::
+
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail tve_slice: build/signoff/tve_slice/report.json says FAIL
+    SIGNOFF FAIL tve_top (not signed off): 27 passed; failed: crossings, levels
+
+Every other check passed, with the figures below.
 
 =================================  ===============================
 Figure                             tve_top
 =================================  ===============================
-setup, hold, clocks, electrical    pass at SS, TT and FF, both modes
-static IR drop                     pass, share 1.75%
-power, grid, placement, macros     pass
-lvs, equiv, rtl, gatesim           pass
+setup WNS, func SS                 +25.8 ps
+hold WNS, func FF                  +11.6 ps
+setup WNS, shift SS                +81.8 ps
+port registers from the mean       9.3 ps (limit 34 ps)
+clock-pin slew at TT               27.9 ps (limit 60 ps)
+power on the workload              329.3 mW, slices at their own runs' power
+static IR drop                     VDD 1.02%, VSS 1.33% (9.3 mV), share 1.75%
+router markers, drc, lvs           0, pass, pass
 coverage, lines / branches         98.5% / 97.9%
+mutants, all / control             100% / 95.0%
+cells over all levels              279,239
 =================================  ===============================
 
 3 Own checks

@@ -9,4 +9,4 @@ R07,tve_top,d86d220,detailed route,n/a,n/a,n/a,0,717-1870,162587,n/a,markers at 
 R08,tve_slice,d86d220,GDS and signoff timing,30.5,0,10.6,0,0,25605,64289,slice routed clean; sign-off slack and clocks pass
 R08,tve_top,d86d220,GDS and signoff timing,5.9,0,11.7,0,0,162587,64631,top routed clean after the ECO stage; sign-off slack and clocks pass
 R09,tve_slice,0de976b,whole signoff,19.0,0,8.7,0,0,25605,63984,26 checks pass; design failed on a description corrected after the run started
-R09,tve_top,0de976b,whole signoff,n/a,0,n/a,0,0,162587,n/a,crossings failed for want of entries then added; slack clocks ir routing lvs pass
+R09,tve_top,0de976b,whole signoff,25.8,0,11.6,0,0,162587,279239,27 checks pass; crossings failed for want of entries then added; levels failed on the slice run

@@ -13,3 +13,18 @@ tve_slice,setup_slack_ns,0.01903
 tve_slice,synth_cells,56954
 tve_slice,timed_endpoints,64634
 tve_slice,wire_length_um,375570
+tve_top,bench_latency_cycles,148
+tve_top,bench_tokens_per_kcycle,1000
+tve_top,cell_area_um2,10511.8
+tve_top,core_area_um2,108237
+tve_top,die_area_um2,162587
+tve_top,excepted_endpoints,924
+tve_top,exceptions,8
+tve_top,hold_slack_ns,0.011602
+tve_top,max_delays_ns,0.68
+tve_top,period_ns,0.68
+tve_top,power_mw,329.345
+tve_top,setup_slack_ns,0.025836
+tve_top,synth_cells,53376
+tve_top,timed_endpoints,62188
+tve_top,wire_length_um,671134
