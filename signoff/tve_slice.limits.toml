@@ -28,3 +28,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.020]
+
+# frozen outline: 105.84 x 241.92 um, from the measured slice area at 62% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 25605.0

@@ -85,3 +85,8 @@ min = 1000
 [[goal]]
 figure = "bench_latency_cycles"
 max = 160
+
+# frozen outline: 570.24 x 285.12 um, twice as wide as tall, four slices above the south band
+[[goal]]
+figure = "die_area_um2"
+max = 162587.0
