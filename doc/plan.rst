@@ -910,6 +910,16 @@ hold ring-clock scan flops, so that spares sit on both clocks' leaves and in
 chain 5. The counts are set again from the measured instances at the first
 synthesis.
 
+Rows stop under the slices' halo and at the keep-out, so a grid spread evenly
+over the whole die height puts no band in the upper half of the 43.2 um band.
+With 46 grid groups the farthest top cell lay 31.3 um from a group (run R09).
+The grid therefore has its bands spread over three regions of its own: the
+band (two rows of points, at 10.8 and 32.4 um), the east block below the
+keep-out, and the rest. The top has 66 grid groups, 4 beside the register
+block and 2 on the ring clock, 72 in all, which place on a 26.0 um grid with
+the farthest cell 17.0 um from a group and 3.4% of the top's instances in
+spares (run R10).
+
 =====================================
 14 Stepping A1 provisions
 =====================================

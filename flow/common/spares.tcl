@@ -16,18 +16,38 @@ proc spare_groups {} {
 
 # Grid points in bands pitch um apart, spread evenly along the rows that
 # each band meets, less placement blockages, so that no point where a cell
-# can stand is farther than pitch / sqrt(2) from one
+# can stand is farther than pitch / sqrt(2) from one. Bands are spread over
+# each of the level's spare regions (y ranges in um) in turn, since a band
+# centred on a macro's edge finds no row there and leaves the rows below it
+# uncovered.
 proc spare_sites {pitch} {
     set block [ord::get_db_block]
     set unit [$block getDbUnitsPerMicron]
     set core [$block getCoreArea]
     set step [expr {round($pitch * $unit)}]
-    set bands [expr {max(1, int(ceil(double([$core dy]) / $step)))}]
-    set band_step [expr {double([$core dy]) / $bands}]
+
+    set regions [list [list [$core yMin] [$core yMax]]]
+    if {[info procs ::spare_regions] ne ""} {
+        set regions [lmap range [::spare_regions] {
+            lmap edge $range {expr {round($edge * $unit)}}
+        }]
+    }
+
+    set band_centres {}
+    foreach region $regions {
+        lassign $region region_bottom region_top
+        set region_bottom [expr {max($region_bottom, [$core yMin])}]
+        set region_top [expr {min($region_top, [$core yMax])}]
+        set height [expr {$region_top - $region_bottom}]
+        set bands [expr {max(1, int(ceil(double($height) / $step)))}]
+        set band_step [expr {double($height) / $bands}]
+        for {set j 0} {$j < $bands} {incr j} {
+            lappend band_centres [expr {round($region_bottom + ($j + 0.5) * $band_step)}]
+        }
+    }
 
     set sites {}
-    for {set j 0} {$j < $bands} {incr j} {
-        set y [expr {round([$core yMin] + ($j + 0.5) * $band_step)}]
+    foreach y $band_centres {
         set free {}
         foreach row [$block getRows] {
             set box [$row getBBox]

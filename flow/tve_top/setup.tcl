@@ -29,6 +29,16 @@ set feed_pitch         16.2
 set place_density      0.60
 set spare_pitch        28.0
 
+# Rows end under the slices' halo and at the keep-out, a third of the die
+# from its north edge, so the band and the east block below the keep-out
+# each get bands of their own (um).
+proc spare_regions {} {
+    set block [ord::get_db_block]
+    set height [expr {double([[$block getDieArea] dy]) / [$block getDbUnitsPerMicron]}]
+    set keepout_y [expr {2.0 * $height / 3.0}]
+    return [list [list 0.0 $::band_height] [list $::band_height $keepout_y] [list $keepout_y $height]]
+}
+
 # Groups beside the register block, for the sticky stale-epoch bit of A1
 proc spare_extra_sites {} {
     return [list [unit_centre u_control.u_reg_block.]]
