@@ -191,7 +191,7 @@ applied in the slice and an epoch write for it has been applied. A token of a
 domain that is not keyed gets exactly 0x20 and no other bit. The top replaces the
 code of a killed request with exactly 0x40, whatever the slice returned. In
 stepping A0 a write with length 0 is checked like any other access. Stepping A1
-adds the zero-length write check of section 14.
+adds the zero-length write check of section 14.1.
 
 ====================================
 5 Slice
@@ -335,6 +335,17 @@ The window closes when all four slices have reported their close. Epoch writes
 are never refused. After a core reset no domain is keyed and no window is open.
 A commit after fewer than 32 round-key writes is accepted and commits whatever
 the memories hold, so firmware must write all 32 rounds before the commit.
+
+An accepted round-key write or commit is held in one top register and offered
+to all four slices at once. Each slice has its own offer flag, which is set when
+the command is loaded and cleared when that slice takes it, so every slice takes
+every command exactly once. The register is freed in the cycle after the last
+flag has cleared, and a KEY_CMD is answered once its command has been loaded,
+so a slice sees two commands at least three core cycles apart. A flag depends
+on its own slice's ready alone, so a slice's ready output ends at its flag and
+no longer reaches the shared register in the same cycle. That path was the
+top's worst setup path in run R08. The cycle this adds is small against the
+time the ring takes to carry one KEY_CMD.
 
 A window that is opened must be committed. Until then the domain's requests stay
 parked, and because release is in order, every later verdict waits behind them.
@@ -884,7 +895,7 @@ band            522.7 x 21.6     19 x 1      19      17.5 um
 east block      104.5 x 152.6    4 x 6       24      18.2 um
 ==============  ===============  ==========  ======  ================
 
-Every group is the same, listed below, 34 cells.
+Every group is the same, listed below, 32 cells.
 
 =====================  =====
 Cell                   Count
@@ -902,8 +913,8 @@ TIEHIx1, TIELOx1       1 each
 
 Besides the grid, each slice has four groups beside its verdict unit and the top
 has groups beside the register block, for the A1 changes. At 36 + 4 groups a
-slice holds 1,360 spare cells, short of the 1,400 that 2% of 70,000 requires, so
-a slice needs at least 42 groups at the estimated size. The top needs at least
+slice holds 1,280 spare cells, short of the 1,400 that 2% of 70,000 requires, so
+a slice needs at least 44 groups at the estimated size. The top needs at least
 17 groups for its 560 and 43 for the grid, so the grid sets its count. The top's
 groups hold core-clock flops, and the groups nearest the ring stop must also
 hold ring-clock scan flops, so that spares sit on both clocks' leaves and in
@@ -915,45 +926,196 @@ over the whole die height puts no band in the upper half of the 43.2 um band.
 With 46 grid groups the farthest top cell lay 31.3 um from a group (run R09).
 The grid therefore has its bands spread over three regions of its own: the
 band (two rows of points, at 10.8 and 32.4 um), the east block below the
-keep-out, and the rest. The top has 66 grid groups, 4 beside the register
-block and 2 on the ring clock, 72 in all, which place on a 26.0 um grid with
-the farthest cell 17.0 um from a group and 3.4% of the top's instances in
-spares (run R10).
+keep-out, and the rest. The top has 68 grid groups, 4 beside the register
+block and 2 on the ring clock, 74 in all. The grid groups place on a 27.25 um
+grid with the farthest cell 16.8 um from a group, and 3.9% of the top's
+instances are spares (run R10). The groups meant for the A1 changes are
+packed beside the unit they serve, and every spare gate is protected before
+global placement, since the placer otherwise removes buffers and inverters
+whose outputs are open.
 
 =====================================
-14 Stepping A1 provisions
+14 Stepping A1
 =====================================
 
-Stepping A1 is made from spare cells and metal above M1, and every layer below
-V1 stays identical to A0. Each change uses at most 30 spare gates, so both land
-on logic that A0 already has. Both stay out of A0 until the fabric manager's
-owner approves them.
+Stepping A1 is A0 with two changes, both made from spare cells and metal
+alone. Every layer below V1 stays identical to A0, and each change uses at most
+30 spare cells. Neither change is in A0's RTL, and both stay out of A0 until the
+fabric manager's owner approves them. A1's RTL is A0's with a patch in ``eco/``
+that make applies to a copy, and A1's netlist must be equivalent to that
+patched RTL. Neither change adds a pipeline cycle, so the budgets of section 9
+hold for A1 unchanged. What the ports and registers show in A1 is given in the
+interface specification, section 11.
 
-The zero-length write check goes into each slice's verdict unit. A token with
-opcode 1 (write) and length 0 sets bit 4, out of range, and the term is ORed in
-ahead of the not-keyed override, so a token of a domain that is not keyed still
-gets exactly 0x20. The check takes about 20 two-input gates (a tree of eight
-NOR2, four NAND2, two NOR2 and a NAND2 for the 16 length bits, an inverter and a
-NAND2 for the opcode, and two gates to merge), which the four spare groups
-beside the verdict unit hold. Because the four slices are instances of one
-partition, the ECO is made once in the slice. A0 keeps the out-of-range term as
-its own net ahead of the override.
+The timing figures of this section were read by static timing of the R09
+layouts, each level with its own parasitics and constraints and without the
+sign-off derate, at SS for setup and FF for hold.
 
-The sticky stale-epoch bit is bit 17 of STATUS. It is a core-clock spare flop
-beside the register block, set in every cycle in which a verdict is presented
-with code bit 1 (``verdict_valid`` high and ``verdict_data[193]`` high), and
-cleared by writing 1 to bit 17 of STATUS. When a set and a clear fall in the
-same cycle the bit stays set, and a core reset clears it. The logic takes about
-seven gates. In A0 the bit reads 0 and a write to it is ignored.
+14.1 Zero-length write check
+----------------------------
 
-A reserved bit that reads 0 would be a constant, and synthesis would remove its
-read path and its bit in the response FIFO, which A1 could not restore with 30
-gates. In A0 the flop therefore already exists, kept through synthesis as a
-dont-touch spare scan flop with its D input tied low, and STATUS bit 17 is read
-from its output. The register block's STATUS write strobe and write data bit 17
-already exist for the REFUSED bit and the 32-bit registers. The set term comes
-from the output register at the east edge, which is why the register block sits
-at the band's east end, with spare groups beside it for the seven gates.
+In A1 a write (opcode 1) whose 16-bit length is 0 sets code bit 4, out of
+range, whatever its address. The term is ORed into bit 4 ahead of the
+not-keyed override, so a token of a domain that is not keyed still gets exactly
+0x20, and the top still replaces the code of a killed request with exactly
+0x40. The other code bits, and every read, atomic and write of non-zero length,
+are checked as in A0.
+
+The verdict unit forms the term in its check cycle from the side-table entry
+(opcode in bits 153:152, length in bits 15:0), because the range cycle holds
+neither field. For a zero-length write it sets bit 35 of the registered region
+start page and clears bit 35 of the registered access start page. The range
+cycle then finds the access start below the region base, and A0's own
+comparator and override produce bit 4. For every other token both registers
+take their A0 values. The change is made once in ``tve_slice`` and all four
+instances carry it. The term needs no register of its own.
+
+The term enters at these two registers because the comparator's path into code
+bit 4 is the slice's worst setup path. In R09 it had about 14 ps of setup slack
+into the return link's beat register, so a gate added after the comparator
+would fail it. The inputs of the two start-page registers are one inverter
+behind the side-table register, with 413 ps and 446 ps of setup slack and 44 ps
+and 49 ps of hold slack. The term's own path, about eight gates, starts at the
+side-table register, which had about 470 ps before the verdict unit's
+registers sample. The A1 RTL patch makes the change at the same two registers,
+so that equivalence pairs every register of A1's RTL with one of its netlist.
+
+The cells are listed below, 20 against the limit of 30.
+
+==========================================  =====  ================================================
+Function                                    Cells  Gates
+==========================================  =====  ================================================
+length equal to 0, 16 inputs                15     8 NOR2, 4 NAND2, 2 NOR2, NAND2
+not a zero-length write                     2      NOR2 with opcode[1], NAND2 with opcode[0]
+zero-length write                           1      inverter
+region start page bit 35 forced to 1        1      NAND2 with the side-table bit's inverted output
+access start page bit 35 forced to 0        1      NOR2 with the side-table bit's inverted output
+total                                       20
+==========================================  =====  ================================================
+
+The two forcing gates take the side-table register's inverted output, which
+A0's inverter ahead of each start-page register takes today. That inverter is
+left in place with its output open.
+
+14.2 Sticky stale-epoch bit
+---------------------------
+
+STALE_SEEN is STATUS bit 17, a register ``stale_seen`` in the register block on
+the core clock. Its next value is given below, where ``set`` is the verdict
+port's ``verdict_valid & verdict_data[193]`` and ``clear`` is a STATUS write
+with bit 17 set in the cycle in which the command leaves the command FIFO
+(``command_take & command_write & command_address == 8'h01 &
+command_word[17]``).
+
+::
+
+    stale_seen_next = ~core_reset & (set | (stale_seen & ~clear))
+
+A set therefore wins over a clear in the same cycle, and a core reset clears
+the bit. A STATUS read takes ``stale_seen`` into bit 17 of the response word in
+the same cycle as the other STATUS bits. REFUSED (bit 16) keeps its own set and
+clear, and a STATUS write clears each of the two bits whose data bit is 1.
+
+A0 has no such register and reads STATUS bit 17 as a constant 0. The response
+word's bit 17 register still stands in A0's netlist, because bit 17 of ID,
+KEY_DATA, EPOCH, RELEASED and SCRATCH is read through it, so A1 needs only the
+STATUS term at its input. A1 takes a spare scan flop on the core clock beside
+the register block for ``stale_seen``. It keeps its place in scan chain 4, and
+its reset is a term of its D input, as for every core register (section 8.2).
+Equivalence of A1 pairs the patched RTL's new register with that spare flop.
+
+The set term is taken from the verdict port's nets after the port's reset gate,
+so no verdict sets the bit during a core reset. It is formed by one NAND2 beside
+the output register and runs to the register block, up to about 110 um in
+R09's layout, within one core cycle. The read term adds two gates ahead of the
+response word register, whose input had 100 ps of setup slack in R09 (121 ps
+against the crossing's 680 ps limit).
+
+The cells are listed below, 24 against the limit of 30, or 20 where the set net
+needs no repeater.
+
+==========================================  =====  ================================================
+Function                                    Cells  Gates
+==========================================  =====  ================================================
+command address equal to 8'h01              8      5 NOR2, 2 NAND2, inverter
+command taken and addressed to STATUS       1      NAND2
+clear, with write and data bit 17           2      NAND2, NOR2
+set, beside the output register             1      NAND2
+repeaters on the set net                    4      two pairs of inverters, where needed
+next value with core reset                  3      NOR2, inverter, AOI22
+read term into response word bit 17         4      NOR2, 2 inverters, OAI22
+``stale_seen``                              1      SDFHx1
+total                                       24
+==========================================  =====  ================================================
+
+Where A0's netlist keeps the decode of a STATUS write that clears REFUSED as a
+net, the clear reuses it and the address compare is not needed.
+
+14.3 Spare cells and layers
+---------------------------
+
+Each change takes its cells from the spare groups within 20 um of the logic
+that it joins. Section 13 adds four groups beside each slice's verdict unit and
+four beside the top's register block for this. In the R09 layouts the groups
+nearest those units were grid groups (five within 13 um of the verdict unit's
+centre, four within 13 um of the register block's), and because every group is
+alike they serve the same. In those layouts placement had removed every
+group's BUFx2, and the slice's INVx1 as well, leaving 24 cells in a slice group
+and 28 in a top group. An inverter is then a NAND2 with one input left on the
+group's TIEHI, and a repeater two such inverters, and the tables above count
+them as cells.
+
+The ECO adds, moves, removes and resizes no cell, fill and taps included. It
+cuts the spare cells' inputs from their ties and A0's nets from the pins that
+the change takes over, and routes the new connections on M2 and above,
+reaching the cells' M1 pins through V1 only. Antenna repairs use jumpers to
+upper metal, never diodes. A layout XOR of A0 and A1 over every layer below V1
+must be empty.
+
+14.4 Stepping identification
+----------------------------
+
+ID reads 32'h5456_4501 in both steppings, and the block has no stepping field.
+A field would change a constant that synthesis folded into the read
+multiplexer, at a cost in gates that neither change's budget holds, and would
+be a third change, which the requirements do not allow. No register access
+alone tells A1 from A0, because STALE_SEEN reads 0 in both until a verdict with
+the stale-epoch bit is presented, and a write of 1 to it leaves 0 in both.
+Software that must know reads the stepping from the chip's identification,
+outside this block, or sends a probe request as the interface specification,
+section 11.3, describes.
+
+14.5 Verification
+-----------------
+
+The testbench and its model take the stepping as an option. With A1 the model
+applies section 11 of the interface specification (the reference model's
+``a1`` option), every run of the testbench passes, and the workload and latency
+runs still print ``FIGURE tokens_per_kcycle`` and ``FIGURE latency_cycles``,
+which must meet A0's goals of 1000 and at most 160 cycles. Two runs are added,
+each of which fails on A0 and passes on A1. They are listed below.
+
+==========  ==================================================================  ===============================
+Run         Stimulus and expected outcome                                       Failure on A0
+==========  ==================================================================  ===============================
+zero_write  zero-length writes in groups of four sent back to back on an idle   in-range zero-length writes
+            engine, so that round-robin dispatch gives one to each slice, with  return 0x00 where 0x10 is
+            each case of the interface specification, section 11.1, and         expected
+            zero-length reads and atomics and one-byte writes beside them
+stale_seen  STATUS read after a core reset (bit 17 is 0) and after a verdict    bit 17 reads 0 after the
+            with bit 1 (1), writes of 0x0001_0000 (kept), 0x0002_0000           stale-epoch verdict
+            (cleared) and 0x0003_0000 with REFUSED set (both cleared), a
+            clear while such a verdict is held with ``verdict_ready`` low
+            (stays set), verdicts of 0x20 and 0x40 only (stays 0), a ring
+            reset alone (kept), a core reset (status 2 during it, 0 after)
+==========  ==================================================================  ===============================
+
+Stepping A1 signs off with its own configuration, with the same limits and a
+``[frozen]`` table, on its own netlists and layouts. Besides the sign-off
+checks, A1 must show its netlists equivalent to the patched RTL, the scan shift
+simulation passing through every chain of its netlists, the empty layout XOR of
+section 14.3, and at most 30 spare cells connected by each change, counted from
+the ECO's own list of connections.
 
 =====================================
 15 Measured size and frozen outline

@@ -87,15 +87,28 @@ proc spare_sites {pitch} {
     return $sites
 }
 
-# Each group is packed around one grid point. The pitch is the finest, from
-# the one given up, at which the groups cover every point; groups left over
-# go to the extra places. Detailed placement legalises them.
-proc place_spare_groups {pitch {extra_sites {}}} {
+# Groups whose names match the pattern are packed beside the extra places,
+# for the logic they are meant for, and each other group around one grid
+# point. The pitch is the finest, from the one given up, at which the grid
+# groups cover every point; grid groups left over join the extra places.
+# Detailed placement legalises them.
+proc place_spare_groups {pitch {extra_sites {}} {extra_pattern {}}} {
     set block [ord::get_db_block]
     set unit [$block getDbUnitsPerMicron]
     set groups [spare_groups]
-    set count [dict size $groups]
-    set available [expr {$count - [llength $extra_sites]}]
+    set extra_groups {}
+    set grid_groups {}
+    foreach group [dict keys $groups] {
+        if {$extra_pattern ne "" && [string match $extra_pattern $group]} {
+            lappend extra_groups $group
+        } else {
+            lappend grid_groups $group
+        }
+    }
+    if {[llength $extra_groups] && ![llength $extra_sites]} {
+        error "spares: groups [lindex $extra_groups 0] ... have no extra place"
+    }
+    set available [llength $grid_groups]
 
     set grid_pitch [expr {$pitch / 2.0}]
     set sites [spare_sites $grid_pitch]
@@ -104,18 +117,23 @@ proc place_spare_groups {pitch {extra_sites {}}} {
         set sites [spare_sites $grid_pitch]
     }
     if {$grid_pitch > $pitch} {
-        puts "spares: $count groups need a grid of $grid_pitch um, wider than $pitch um"
+        puts "spares: $available grid groups need a grid of $grid_pitch um, wider than $pitch um"
     }
-    set leftover [expr {$available - [llength $sites]}]
-    for {set i 0} {$i < $leftover} {incr i} {
-        lassign [lindex $extra_sites [expr {$i % max(1, [llength $extra_sites])}]] x y
-        lappend extra_sites [list $x [expr {$y - (2 + $i) * 2 * $unit}]]
+
+    # Groups at one extra place stack downwards, 4 um apart.
+    set beside [concat $extra_groups [lrange $grid_groups [llength $sites] end]]
+    set beside_sites {}
+    for {set i 0} {$i < [llength $beside]} {incr i} {
+        set count [llength $extra_sites]
+        lassign [lindex $extra_sites [expr {$i % $count}]] x y
+        lappend beside_sites [list $x [expr {$y - ($i / $count) * 4 * $unit}]]
     }
-    set sites [concat $extra_sites $sites]
+    set sites [concat $beside_sites $sites]
+    set order [concat $beside [lrange $grid_groups 0 [expr {[llength $sites] - [llength $beside] - 1}]]]
 
     set row_height [expr {int(0.27 * $unit)}]
     set placed 0
-    foreach site $sites group [dict keys $groups] {
+    foreach site $sites group $order {
         if {$group eq "" || $site eq ""} break
         lassign $site x y
         set members [dict get $groups $group]
@@ -133,7 +151,10 @@ proc place_spare_groups {pitch {extra_sites {}}} {
         }
         incr placed
     }
-    puts "spares: $placed groups placed, [llength $extra_sites] by the extra places, the rest on a grid of $grid_pitch um"
+    if {$placed != [dict size $groups]} {
+        error "spares: $placed of [dict size $groups] groups placed"
+    }
+    puts "spares: $placed groups placed, [llength $beside] beside the extra places ([llength $extra_groups] meant for them), the rest on a grid of $grid_pitch um"
     return $placed
 }
 

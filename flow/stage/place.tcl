@@ -21,13 +21,15 @@ set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
 # ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
+# Spare gates are protected first, since the timing-driven placer otherwise
+# removes their buffers and inverters, whose outputs are open.
+protect_spares
 global_placement -timing_driven -routability_driven -density $place_density
 
 # ----------------------------------------------------------------------------
 # Spares and scan chains
 # ----------------------------------------------------------------------------
-place_spare_groups $spare_pitch [spare_extra_sites]
-protect_spares
+place_spare_groups $spare_pitch [spare_extra_sites] $spare_extra_pattern
 stitch_scan_chains
 
 # Every port that switches gets a buffer of its own, the scan outputs too,

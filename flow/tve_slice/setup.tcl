@@ -28,6 +28,7 @@ set place_density      0.65
 set spare_pitch        28.0
 
 # Groups beside the verdict unit, for the zero-length write check of A1
+set spare_extra_pattern *u_spare_verdict*
 proc spare_extra_sites {} {
     return [list [unit_centre u_verdict_unit.]]
 }

@@ -40,6 +40,7 @@ proc spare_regions {} {
 }
 
 # Groups beside the register block, for the sticky stale-epoch bit of A1
+set spare_extra_pattern *u_spare_regs*
 proc spare_extra_sites {} {
     return [list [unit_centre u_control.u_reg_block.]]
 }
