@@ -915,7 +915,7 @@ Besides the grid, each slice has four groups beside its verdict unit and the top
 has groups beside the register block, for the A1 changes. At 36 + 4 groups a
 slice holds 1,280 spare cells, short of the 1,400 that 2% of 70,000 requires, so
 a slice needs at least 44 groups at the estimated size. The top needs at least
-17 groups for its 560 and 43 for the grid, so the grid sets its count. The top's
+18 groups for its 560 and 43 for the grid, so the grid sets its count. The top's
 groups hold core-clock flops, and the groups nearest the ring stop must also
 hold ring-clock scan flops, so that spares sit on both clocks' leaves and in
 chain 5. The counts are set again from the measured instances at the first
@@ -926,11 +926,11 @@ over the whole die height puts no band in the upper half of the 43.2 um band.
 With 46 grid groups the farthest top cell lay 31.3 um from a group (run R09).
 The grid therefore has its bands spread over three regions of its own: the
 band (two rows of points, at 10.8 and 32.4 um), the east block below the
-keep-out, and the rest. The top has 68 grid groups, 4 beside the register
-block and 2 on the ring clock, 74 in all. The grid groups place on a 27.25 um
-grid with the farthest cell 16.8 um from a group, and 3.9% of the top's
-instances are spares (run R10). The groups meant for the A1 changes are
-packed beside the unit they serve, and every spare gate is protected before
+keep-out, and the rest. The top has 70 grid groups, 4 beside the register
+block and 2 on the ring clock beside the ring stop, 76 in all. The grid
+groups place on a 27.25 um grid with the farthest cell 16.8 um from a group,
+and 4.0% of the top's instances are spares (run R10). The groups meant for
+one unit are packed beside it, and every spare gate is protected before
 global placement, since the placer otherwise removes buffers and inverters
 whose outputs are open.
 

@@ -25,7 +25,7 @@ mended it.
 Fix. The grid now spreads its bands over three regions of the top in turn
 (the band, the east block below the keep-out, and the rest), which puts two
 rows of points in the band at 10.8 and 32.4 um, and the top's grid groups
-went from 46 to 68. The slice keeps its single region. The run was a
+went from 46 to 70. The slice keeps its single region. The run was a
 placement of the committed tree with those changes, at 4 threads.
 
 Two more faults showed in the same layouts. The timing-driven placer had
@@ -33,25 +33,25 @@ removed every BUFx2 of every spare group, and in the slice every INVx1, since
 their outputs are open and the gates were protected only after global
 placement. And the groups meant for the A1 changes (``u_spare_verdict*`` in
 the slice, ``u_spare_regs*`` at the top) took grid places, while grid groups
-went beside the verdict unit and the register block. Spare gates are now
-protected before global placement, and the groups that a pattern names go
-beside their unit.
+went beside the verdict unit and the register block, and the ring-clock
+groups lay over 100 um from the ring stop. Spare gates are now protected before
+global placement, and the groups meant for one unit go beside it.
 
 ============================  ============  ============
 Figure                        R09           R10
 ============================  ============  ============
-top spare groups              52            74
+top spare groups              52            76
 top grid pitch                28.75 um      27.25 um
 top farthest cell             31.3 um       16.8 um
 top cells beyond 20 um        6,797         0
-top spare share               2.47%         3.94%
+top spare share               2.47%         4.03%
 slice spare cells             1,248         1,664
 slice farthest cell           15.8 um       15.9 um
-placed setup WNS at SS, top   n/a           +46.0 ps
+placed setup WNS at SS, top   n/a           +23.1 ps
 placed setup WNS at SS, slice n/a           +37.0 ps
 ============================  ============  ============
 
-The floorplan check passed on both placed levels (``FLOORPLAN PASS``; top 74
-groups and 2,368 spare cells, slice 52 groups and 1,664 spare cells).
+The floorplan check passed on both placed levels (``FLOORPLAN PASS``; top 76
+groups and 2,432 spare cells, slice 52 groups and 1,664 spare cells).
 Routing, sign-off and the key-handshake change of the same round were not
 part of this run.

@@ -87,26 +87,32 @@ proc spare_sites {pitch} {
     return $sites
 }
 
-# Groups whose names match the pattern are packed beside the extra places,
-# for the logic they are meant for, and each other group around one grid
-# point. The pitch is the finest, from the one given up, at which the grid
-# groups cover every point; grid groups left over join the extra places.
-# Detailed placement legalises them.
-proc place_spare_groups {pitch {extra_sites {}} {extra_pattern {}}} {
+# Groups meant for one unit are packed beside it, and each other group
+# around one grid point. extra is a list of {pattern {x y}} pairs. The pitch
+# is the finest, from the one given up, at which the grid groups cover every
+# point; grid groups left over join the first extra place. Detailed placement
+# legalises them.
+proc place_spare_groups {pitch {extra {}}} {
     set block [ord::get_db_block]
     set unit [$block getDbUnitsPerMicron]
     set groups [spare_groups]
-    set extra_groups {}
+    set placements {}
     set grid_groups {}
+    set beside_count 0
     foreach group [dict keys $groups] {
-        if {$extra_pattern ne "" && [string match $extra_pattern $group]} {
-            lappend extra_groups $group
-        } else {
-            lappend grid_groups $group
+        set place ""
+        foreach {pattern site} [concat {*}$extra] {
+            if {[string match $pattern $group]} {
+                set place $site
+                break
+            }
         }
-    }
-    if {[llength $extra_groups] && ![llength $extra_sites]} {
-        error "spares: groups [lindex $extra_groups 0] ... have no extra place"
+        if {$place eq ""} {
+            lappend grid_groups $group
+        } else {
+            dict lappend placements $place $group
+            incr beside_count
+        }
     }
     set available [llength $grid_groups]
 
@@ -119,17 +125,31 @@ proc place_spare_groups {pitch {extra_sites {}} {extra_pattern {}}} {
     if {$grid_pitch > $pitch} {
         puts "spares: $available grid groups need a grid of $grid_pitch um, wider than $pitch um"
     }
+    set leftover [lrange $grid_groups [llength $sites] end]
+    if {[llength $leftover]} {
+        if {![llength $extra]} {
+            error "spares: [llength $leftover] grid groups have no place"
+        }
+        dict lappend placements [lindex $extra 0 1] {*}$leftover
+    }
 
     # Groups at one extra place stack downwards, 4 um apart.
-    set beside [concat $extra_groups [lrange $grid_groups [llength $sites] end]]
-    set beside_sites {}
-    for {set i 0} {$i < [llength $beside]} {incr i} {
-        set count [llength $extra_sites]
-        lassign [lindex $extra_sites [expr {$i % $count}]] x y
-        lappend beside_sites [list $x [expr {$y - ($i / $count) * 4 * $unit}]]
+    set order {}
+    set all_sites {}
+    dict for {place members} $placements {
+        lassign $place x y
+        set i 0
+        foreach group $members {
+            lappend order $group
+            lappend all_sites [list $x [expr {$y - $i * 4 * $unit}]]
+            incr i
+        }
     }
-    set sites [concat $beside_sites $sites]
-    set order [concat $beside [lrange $grid_groups 0 [expr {[llength $sites] - [llength $beside] - 1}]]]
+    set beside [llength $order]
+    foreach group [lrange $grid_groups 0 [expr {[llength $sites] - 1}]] {
+        lappend order $group
+    }
+    set sites [concat $all_sites $sites]
 
     set row_height [expr {int(0.27 * $unit)}]
     set placed 0
@@ -154,7 +174,7 @@ proc place_spare_groups {pitch {extra_sites {}} {extra_pattern {}}} {
     if {$placed != [dict size $groups]} {
         error "spares: $placed of [dict size $groups] groups placed"
     }
-    puts "spares: $placed groups placed, [llength $beside] beside the extra places ([llength $extra_groups] meant for them), the rest on a grid of $grid_pitch um"
+    puts "spares: $placed groups placed, $beside beside their units ($beside_count meant for them), the rest on a grid of $grid_pitch um"
     return $placed
 }
 

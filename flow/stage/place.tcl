@@ -29,7 +29,7 @@ global_placement -timing_driven -routability_driven -density $place_density
 # ----------------------------------------------------------------------------
 # Spares and scan chains
 # ----------------------------------------------------------------------------
-place_spare_groups $spare_pitch [spare_extra_sites] $spare_extra_pattern
+place_spare_groups $spare_pitch [spare_extra_places]
 stitch_scan_chains
 
 # Every port that switches gets a buffer of its own, the scan outputs too,

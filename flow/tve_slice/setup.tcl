@@ -28,9 +28,8 @@ set place_density      0.65
 set spare_pitch        28.0
 
 # Groups beside the verdict unit, for the zero-length write check of A1
-set spare_extra_pattern *u_spare_verdict*
-proc spare_extra_sites {} {
-    return [list [unit_centre u_verdict_unit.]]
+proc spare_extra_places {} {
+    return [list [list *u_spare_verdict* [unit_centre u_verdict_unit.]]]
 }
 
 # One chain on core_clk, stitched by place

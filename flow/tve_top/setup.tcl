@@ -39,10 +39,12 @@ proc spare_regions {} {
     return [list [list 0.0 $::band_height] [list $::band_height $keepout_y] [list $keepout_y $height]]
 }
 
-# Groups beside the register block, for the sticky stale-epoch bit of A1
-set spare_extra_pattern *u_spare_regs*
-proc spare_extra_sites {} {
-    return [list [unit_centre u_control.u_reg_block.]]
+# Groups beside the register block, for the sticky stale-epoch bit of A1,
+# and the ring-clock groups beside the ring stop
+proc spare_extra_places {} {
+    return [list \
+        [list *u_spare_regs* [unit_centre u_control.u_reg_block.]] \
+        [list *u_spare_ring* [unit_centre u_control.u_ring_stop.]]]
 }
 
 # Chains 0 to 3 run inside the slices and come out here; 4 takes the top's

@@ -568,7 +568,7 @@ module tve_top (
     genvar spare;
 
     generate
-        for (spare = 0; spare < 68; spare = spare + 1) begin : u_spare_grid
+        for (spare = 0; spare < 70; spare = spare + 1) begin : u_spare_grid
             tve_spare_group u_group (
                 .clk     (core_clk),
                 .scan_en (scan_en)
