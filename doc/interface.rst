@@ -167,7 +167,9 @@ and counts each slice's transfer on the first edge at which that slice's
 ``config_key_ready`` is high, keeping ``config_key_valid`` high only toward the
 slices that have not yet taken it. Every slice thus takes every command exactly
 once and in the same order. The top holds one command in this path, and takes
-the next only when all four slices have taken the one before.
+the next no earlier than the second edge after the last of the four slices has
+taken the one before, so ``config_key_valid`` toward one slice rises at least
+three cycles after that slice's previous transfer.
 
 A round-key write for round r of domain d lands in stage r mod 16 at address
 {r div 16, d}. A commit closes the slice's window when it reaches the head of
@@ -284,13 +286,14 @@ Bits     Field           Access  Meaning
 1        COMMIT_PENDING  RO      the window's commit has been taken, waiting for four closes
 14:8     WINDOW_DOMAIN   RO      the domain of the open window, or of the last window when none is open
 16       REFUSED         W1C     a KEY_CMD write was refused since the bit was last cleared
-17       STALE_SEEN      W1C     stepping A1 only, a verdict with the stale-epoch bit was presented (plan section 14). In A0 it reads 0 and writes are ignored
+17       STALE_SEEN      W1C     stepping A1 only, a verdict with the stale-epoch bit was presented since the bit was last cleared (section 11.2). In A0 it reads 0 and writes are ignored
 =======  ==============  ======  ==========================================================
 
 A KEY_CMD write with bit 16 clear is a round-key write of KEY_DATA for the given
 round and domain, and with bit 16 set is a key commit of the domain (round
 ignored). It is answered with status 0 once the top's config path has taken it,
-which is when all four slices have taken the command before it, or at once with
+which is at the earliest two core cycles after the last of the four slices has
+taken the command before it, or at once with
 status 1, setting REFUSED and doing nothing, in these cases:
 
 * a round-key write or commit for another domain while a window is open,
@@ -420,8 +423,8 @@ arrives there, and their order is free, because they write different memories.
 Because at most one request is outstanding, a read and a write of one register
 execute in the order in which they arrive, and a read returns the value after
 every earlier write. REFUSED is set only by a KEY_CMD write, so it never meets a
-STATUS write in one cycle. When STALE_SEEN (A1) is set and cleared in the same
-cycle it stays set. A RELEASED read in the cycle in which a verdict is accepted
+STATUS write in one cycle. STALE_SEEN (A1) can meet a clear in one cycle, and
+section 11.2 gives the outcome. A RELEASED read in the cycle in which a verdict is accepted
 may or may not count it, order free.
 
 10.8 Simultaneous replay returns
@@ -466,3 +469,108 @@ cleared. A command that the core has already taken executes exactly once. After
 a ring reset it gets no response, and after a core reset it is answered with
 status 2. A command still in the FIFO when either reset stops it is not
 executed.
+
+========================
+11 Stepping A1
+========================
+
+Stepping A1 differs from A0 only in the rules of this section, and every other
+section of this document holds for both. The implementation is given in the
+specification, section 14.
+
+11.1 Zero-length writes
+-----------------------
+
+In A1 a request with opcode 1 (write) and length 0 (request bits 31:16) gets
+code bit 4, out of range, in addition to the bits that A0 gives it. A domain
+that is not keyed still gets exactly 0x20, and a killed request still gets
+exactly 0x40. A zero-length read, atomic or reserved opcode, and every request
+whose length is 1 or more, get the same code as in A0. The cases below are for
+a keyed domain, with a tag computed over the request's own fields, the
+domain's epoch, rights within the ceiling and the opcode's right granted, unless
+the row says otherwise.
+
+=================================================  =======  =======
+Request                                            A0 code  A1 code
+=================================================  =======  =======
+write, length 0, base <= address < end             0x00     0x10
+write, length 0, address = end                     0x00     0x10
+write, length 0, address < base                    0x10     0x10
+write, length 0, epoch other than the domain's     0x02     0x12
+write, length 0, write right not granted           0x08     0x18
+write, length 0, wrong tag                         0x01     0x11
+write, length 0, domain not keyed                  0x20     0x20
+write, length 0, killed by an epoch write          0x40     0x40
+read or atomic, length 0, in range                 0x00     0x00
+write, length 1, in range                          0x00     0x00
+=================================================  =======  =======
+
+11.2 STALE_SEEN
+---------------
+
+STALE_SEEN (STATUS bit 17) is set at the end of every core cycle in which a
+verdict is presented with the stale-epoch bit, that is with ``verdict_valid``
+high and ``verdict_data[193]`` (code bit 1) high, whether or not the verdict is
+accepted in that cycle. A verdict held on the port by ``verdict_ready`` low
+sets it again in every cycle of the hold, so the bit is 1 after a clear during
+the hold. A killed request's verdict (exactly 0x40) and a not-keyed verdict
+(exactly 0x20) carry no bit 1 by the rules of the specification, section 4,
+and never set it. Every other code with bit 1 does, such as 0x02, 0x03 or 0x12.
+
+A STATUS write clears STALE_SEEN when its data bit 17 is 1 and leaves it when
+bit 17 is 0, independently of REFUSED (bit 16), as shown below. The other bits
+of the write are ignored, and the write is answered with status 0.
+
+===========  =========  ==========
+Write data   REFUSED    STALE_SEEN
+===========  =========  ==========
+0x0000_0000  kept       kept
+0x0001_0000  cleared    kept
+0x0002_0000  kept       cleared
+0x0003_0000  cleared    cleared
+===========  =========  ==========
+
+The clear acts in the core cycle in which the write leaves the command FIFO
+(cycle 0 of the specification, section 7.4). When a verdict with bit 1 is
+presented in that same cycle, the bit is 1 afterwards, also when it was 0
+before. A clear while such a verdict is held on the port therefore leaves the
+bit 1, and firmware clears it after that verdict has been accepted.
+
+A STATUS read returns STALE_SEEN as it stood at the start of the core cycle in
+which the read leaves the command FIFO. It shows every verdict with bit 1
+presented before that cycle, in or after the cycle of the last clear, and
+after the last core reset. That cycle starts after the ring_clk edge t0 that
+samples the read's header beat, and at most 3 core cycles after it, while the
+ring master keeps one request outstanding (section 7.2). A verdict with bit 1 presented in a core cycle that
+ends at or before t0 is therefore always seen, one first presented in a cycle
+that starts 3 or more core cycles after t0 is never seen, and one in between
+may or may not be. A clear has the same window, with t0 the edge that samples
+its last data beat. A verdict presented only in core cycles that end at or
+before t0 is cleared, and one presented in a cycle that starts 3 or more core
+cycles after t0 sets the bit again.
+
+The resets act on STALE_SEEN as listed below.
+
+=================================  ===============================================================
+Event                              STALE_SEEN
+=================================  ===============================================================
+core reset                         cleared at the first edge of the synchronised core reset and held at 0 while the reset lasts. No verdict is presented then, so none sets it.
+STATUS access during a core reset  answered with status 2, a read with data 0, until node 1 serves again 5 to 7 ring cycles after core_rst_n rises (section 9). A clear then is not executed and is not needed.
+after a core reset                 reads 0 until a verdict with bit 1 is presented. The first verdict follows the first accepted request by its request-to-verdict latency, long after node 1 serves again.
+ring reset alone                   kept, because the register is in the core domain and a ring reset reaches only the ring stop and the ring side of the FIFOs. A clear that the core took before the ring reset executes once without a response, and one still in the FIFO is not executed, so firmware reads STATUS after a ring reset and clears again where needed.
+=================================  ===============================================================
+
+In A0, STATUS bit 17 reads 0 and a write to it is ignored.
+
+11.3 Telling the steppings apart
+--------------------------------
+
+ID reads 32'h5456_4501 in both steppings, and no register access alone tells
+them apart. Either probe below does, on a keyed domain that no epoch write
+reaches meanwhile.
+
+* A zero-length write, in range and otherwise valid, gets code 0x10 in A1 and
+  0x00 in A0.
+* A request whose epoch differs from the domain's, with any tag, followed by a
+  STATUS read once its verdict has been presented, reads bit 17 as 1 in A1 and
+  0 in A0.

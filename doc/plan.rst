@@ -265,8 +265,9 @@ port's window and stale-mark rules are in section 7.
 ---------------
 
 A slice returns verdict beats and replay tokens on one 46-bit return link.
-Verdicts wait in a four-entry queue ahead of the link, as long as one replay
-token, and have no other back-pressure. A replay token is four consecutive
+Verdicts wait in an eight-entry queue ahead of the link and have no other
+back-pressure. They queue only while a replay token is being sent, so at most
+four entries, as many as the token's beats, are ever held. A replay token is four consecutive
 beats and is never interleaved with a verdict beat. The slice starts with two replay credits after reset, spends one for each
 replay token and gets one back on ``return_credit``.
 
@@ -336,16 +337,19 @@ are never refused. After a core reset no domain is keyed and no window is open.
 A commit after fewer than 32 round-key writes is accepted and commits whatever
 the memories hold, so firmware must write all 32 rounds before the commit.
 
-An accepted round-key write or commit is held in one top register and offered
-to all four slices at once. Each slice has its own offer flag, which is set when
+An accepted round-key write or commit is held in one top entry and offered to
+all four slices at once. Each slice has its own offer flag, which is set when
 the command is loaded and cleared when that slice takes it, so every slice takes
-every command exactly once. The register is freed in the cycle after the last
+every command exactly once. The entry is freed in the cycle after the last
 flag has cleared, and a KEY_CMD is answered once its command has been loaded,
 so a slice sees two commands at least three core cycles apart. A flag depends
 on its own slice's ready alone, so a slice's ready output ends at its flag and
-no longer reaches the shared register in the same cycle. That path was the
-top's worst setup path in run R08. The cycle this adds is small against the
-time the ring takes to carry one KEY_CMD.
+no longer reaches the shared entry in the same cycle. That path was the top's
+worst setup path in run R08. The cycle this adds is small against the time the
+ring takes to carry one KEY_CMD. The command and the second epoch stage are
+registered once for each slice, in the same cycle as before, so that each copy
+can be placed beside its slice and no broadcast crosses the whole band in one
+cycle (run R11).
 
 A window that is opened must be committed. Until then the domain's requests stay
 parked, and because release is in order, every later verdict waits behind them.
@@ -941,15 +945,25 @@ whose outputs are open.
 Stepping A1 is A0 with two changes, both made from spare cells and metal
 alone. Every layer below V1 stays identical to A0, and each change uses at most
 30 spare cells. Neither change is in A0's RTL, and both stay out of A0 until the
-fabric manager's owner approves them. A1's RTL is A0's with a patch in ``eco/``
-that make applies to a copy, and A1's netlist must be equivalent to that
+fabric manager's owner approves them. A1's RTL is A0's with one patch for
+each change in ``eco/``, which make applies to a copy of the committed
+sources (``make a1-tree``), and A1's netlist must be equivalent to that
 patched RTL. Neither change adds a pipeline cycle, so the budgets of section 9
 hold for A1 unchanged. What the ports and registers show in A1 is given in the
 interface specification, section 11.
 
-The timing figures of this section were read by static timing of the R09
-layouts, each level with its own parasitics and constraints and without the
-sign-off derate, at SS for setup and FF for hold.
+The patches keep every register name that A0's layout has. A register that
+A1 changes keeps its name and gets new input logic, and a spare flop that A1
+takes into use is instantiated by its own instance name in the patched RTL.
+Equivalence therefore pairs every register of the patched RTL with the cell of
+the same name in A1's netlist. The ECO script takes those cells by name and
+finds the nets and spare gates that it connects by query.
+
+The figures marked R09 in this section were read from the R09 netlists and
+layouts, timing by static timing of each level with its own parasitics and
+constraints and without the sign-off derate, at SS for setup and FF for hold.
+A0 is built again before the ECO, and each of these figures is read again on
+the layout that the ECO starts from.
 
 14.1 Zero-length write check
 ----------------------------
@@ -967,45 +981,53 @@ neither field. For a zero-length write it sets bit 35 of the registered region
 start page and clears bit 35 of the registered access start page. The range
 cycle then finds the access start below the region base, and A0's own
 comparator and override produce bit 4. For every other token both registers
-take their A0 values. The change is made once in ``tve_slice`` and all four
-instances carry it. The term needs no register of its own.
+take their A0 values. The change is made once in ``tve_verdict_unit``, so all
+four slice instances carry it. The term needs no register of its own.
 
 The term enters at these two registers because the comparator's path into code
-bit 4 is the slice's worst setup path. In R09 it had about 14 ps of setup slack
-into the return link's beat register, so a gate added after the comparator
-would fail it. The inputs of the two start-page registers are one inverter
+bit 4 is the slice's worst setup path. It had about 14 ps of setup slack into
+the return link's beat register (R09), so a gate added after the comparator
+would fail it. The inputs of the two start-page registers were one inverter
 behind the side-table register, with 413 ps and 446 ps of setup slack and 44 ps
-and 49 ps of hold slack. The term's own path, about eight gates, starts at the
-side-table register, which had about 470 ps before the verdict unit's
-registers sample. The A1 RTL patch makes the change at the same two registers,
-so that equivalence pairs every register of A1's RTL with one of its netlist.
+and 49 ps of hold slack (R09). The term's own path, about eight gates, starts
+at the side-table register, which had about 470 ps before the verdict unit's
+registers sample (R09). The A1 RTL patch (``eco/a1_zero_write.patch``) changes
+the D logic of the existing registers ``range_start_page[35]`` and
+``access_start_page[35]`` and keeps their names, so that equivalence pairs
+them with the same two flops of A1's netlist.
 
+The side-table read register (``u_side_table.read_entry``) is built of SDFHx1
+flops, which have an inverted output (QN) only, and length bits 2, 4, 6, 7,
+10, 12, 13 and 15 have no inverter on it (R09). The length compare therefore
+starts with NAND2 gates on the QN outputs, which are all 1 for a length of 0.
 The cells are listed below, 20 against the limit of 30.
 
 ==========================================  =====  ================================================
 Function                                    Cells  Gates
 ==========================================  =====  ================================================
-length equal to 0, 16 inputs                15     8 NOR2, 4 NAND2, 2 NOR2, NAND2
-not a zero-length write                     2      NOR2 with opcode[1], NAND2 with opcode[0]
-zero-length write                           1      inverter
-region start page bit 35 forced to 1        1      NAND2 with the side-table bit's inverted output
-access start page bit 35 forced to 0        1      NOR2 with the side-table bit's inverted output
-total                                       20
+length equal to 0, 16 inputs                15     8 NAND2 on QN, 4 NOR2, 2 NAND2, NOR2
+zero-length write                           2      NAND2 with opcode[1]'s QN, NOR2 with opcode[0]'s QN
+not a zero-length write                     1      inverter
+region start page bit 35 forced to 1        1      NAND2 with the QN of ``read_entry[119]``
+access start page bit 35 forced to 0        1      NOR2 with the QN of ``read_entry[63]``
+total                                       20     12 NAND2, 7 NOR2, inverter
 ==========================================  =====  ================================================
 
-The two forcing gates take the side-table register's inverted output, which
-A0's inverter ahead of each start-page register takes today. That inverter is
-left in place with its output open.
+A0 drives each of the two start-page registers through an inverter on the
+side-table bit's QN. Each of those inverters also drives three other loads
+(R09), so neither is left with an open output. The ECO cuts only the two
+registers' D pins from them, and the forcing gates drive those pins.
 
 14.2 Sticky stale-epoch bit
 ---------------------------
 
-STALE_SEEN is STATUS bit 17, a register ``stale_seen`` in the register block on
-the core clock. Its next value is given below, where ``set`` is the verdict
-port's ``verdict_valid & verdict_data[193]`` and ``clear`` is a STATUS write
-with bit 17 set in the cycle in which the command leaves the command FIFO
-(``command_take & command_write & command_address == 8'h01 &
-command_word[17]``).
+STALE_SEEN is STATUS bit 17, held in the core clock's spare scan flop
+``u_spare_regs0.u_flop_0`` of the top's groups beside the register block. Its
+next value is given below, where ``stale_seen`` is the flop's state, ``set`` is
+the verdict port's ``verdict_valid & verdict_data[193]`` and ``clear`` is a
+STATUS write with bit 17 set in the cycle in which the command leaves the
+command FIFO (``command_take & command_write & command_address == 8'h01 &
+command_word[17]``). The clear never depends on data bit 16.
 
 ::
 
@@ -1019,10 +1041,18 @@ clear, and a STATUS write clears each of the two bits whose data bit is 1.
 A0 has no such register and reads STATUS bit 17 as a constant 0. The response
 word's bit 17 register still stands in A0's netlist, because bit 17 of ID,
 KEY_DATA, EPOCH, RELEASED and SCRATCH is read through it, so A1 needs only the
-STATUS term at its input. A1 takes a spare scan flop on the core clock beside
-the register block for ``stale_seen``. It keeps its place in scan chain 4, and
-its reset is a term of its D input, as for every core register (section 8.2).
-Equivalence of A1 pairs the patched RTL's new register with that spare flop.
+STATUS term at its input. The spare flop keeps its place in scan chain 4. It
+has no reset pin, so its reset is a term of its D input, as for every core
+register (section 8.2).
+
+The A1 RTL patch (``eco/a1_stale_seen.patch``) takes the flop out of its
+group. It instantiates ``u_spare_regs0`` as ``tve_spare_group_a1``, a copy of
+the spare group in which ``u_flop_0`` takes its D input from a port and drives
+its QN output to a port. The instance name is unchanged, so the layout's cell
+keeps its name and equivalence pairs it with the patched RTL. The register
+block computes the next value for the D port and reads the bit from the QN
+port, and the top forms ``set`` from its verdict port and passes the three
+signals through ``tve_control``.
 
 The set term is taken from the verdict port's nets after the port's reset gate,
 so no verdict sets the bit during a core reset. It is formed by one NAND2 beside
@@ -1031,39 +1061,47 @@ R09's layout, within one core cycle. The read term adds two gates ahead of the
 response word register, whose input had 100 ps of setup slack in R09 (121 ps
 against the crossing's 680 ps limit).
 
-The cells are listed below, 24 against the limit of 30, or 20 where the set net
-needs no repeater.
+A0 decodes the clear of REFUSED in one gate whose other three inputs AND to
+``command_take & command_write & command_address == 8'h01`` (R09). The clear
+of STALE_SEEN takes those three nets with data bit 17, never that gate's
+output, which contains data bit 16, so the clear costs about 3 cells. The read
+term needs a decode of a STATUS read, which is built from A0's nets for the
+address bits and for the take. The cells are listed below, 24 against the
+limit of 30, or 20 where the set net needs no repeater.
 
 ==========================================  =====  ================================================
 Function                                    Cells  Gates
 ==========================================  =====  ================================================
-command address equal to 8'h01              8      5 NOR2, 2 NAND2, inverter
-command taken and addressed to STATUS       1      NAND2
-clear, with write and data bit 17           2      NAND2, NOR2
+command address equal to 8'h01, for reads   8      5 NOR2, 2 NAND2, inverter
+clear, from A0's nets and data bit 17        3      2 NAND2, NOR2
 set, beside the output register             1      NAND2
 repeaters on the set net                    4      two pairs of inverters, where needed
 next value with core reset                  3      NOR2, inverter, AOI22
 read term into response word bit 17         4      NOR2, 2 inverters, OAI22
-``stale_seen``                              1      SDFHx1
+``u_spare_regs0.u_flop_0``                  1      SDFHx1
 total                                       24
 ==========================================  =====  ================================================
-
-Where A0's netlist keeps the decode of a STATUS write that clears REFUSED as a
-net, the clear reuses it and the address compare is not needed.
 
 14.3 Spare cells and layers
 ---------------------------
 
 Each change takes its cells from the spare groups within 20 um of the logic
 that it joins. Section 13 adds four groups beside each slice's verdict unit and
-four beside the top's register block for this. In the R09 layouts the groups
-nearest those units were grid groups (five within 13 um of the verdict unit's
-centre, four within 13 um of the register block's), and because every group is
-alike they serve the same. In those layouts placement had removed every
-group's BUFx2, and the slice's INVx1 as well, leaving 24 cells in a slice group
-and 28 in a top group. An inverter is then a NAND2 with one input left on the
-group's TIEHI, and a repeater two such inverters, and the tables above count
-them as cells.
+four beside the top's register block for this, packs each set beside its unit,
+and protects every spare gate before global placement, so every group keeps
+its 32 cells. The four groups beside a verdict unit hold 16 NAND2, 16 NOR2 and
+16 inverters against the 12, 7 and 1 of section 14.1. The cells of section
+14.2 fit in the four groups beside the register block, apart from the set gate
+and its repeaters, which are taken from the groups nearest the output register
+and along the set net.
+
+In the R09 layouts the groups meant for the A1 changes lay far from their
+units, and the groups nearest those units were grid groups (five within 13 um
+of the verdict unit's centre and four within 13 um of the register block's,
+R09). Placement had also removed every group's BUFx2, and the slice's INVx1 as
+well, leaving 24 cells in a slice group and 28 in a top group (R09). Section 13
+now packs and protects the groups, and the spare distances and cell counts are
+read again on the layout that the ECO starts from.
 
 The ECO adds, moves, removes and resizes no cell, fill and taps included. It
 cuts the spare cells' inputs from their ties and A0's nets from the pins that
@@ -1088,27 +1126,61 @@ section 11.3, describes.
 14.5 Verification
 -----------------
 
-The testbench and its model take the stepping as an option. With A1 the model
-applies section 11 of the interface specification (the reference model's
-``a1`` option), every run of the testbench passes, and the workload and latency
-runs still print ``FIGURE tokens_per_kcycle`` and ``FIGURE latency_cycles``,
-which must meet A0's goals of 1000 and at most 160 cycles. Two runs are added,
-each of which fails on A0 and passes on A1. They are listed below.
+The testbench and its model take the stepping as an option, and A1's changes
+to both come as patches in ``eco/`` like the RTL's. With A1 every run of the
+testbench passes, and the workload and latency runs still print
+``FIGURE tokens_per_kcycle`` and ``FIGURE latency_cycles``, which must meet
+A0's goals of 1000 and at most 160 cycles.
+
+The reference model's ``a1`` option applies section 11.1 of the interface
+specification to every verdict. The model has no core cycles, and it sets
+STALE_SEEN when a verdict leaves it, which is when the port accepts it, not
+when the verdict is first presented. Its claim for STALE_SEEN is therefore
+limited to end states: a STATUS read or clear at whose t0 (interface
+specification, section 11.2) every verdict with bit 1 presented so far has
+also been accepted, and after which none is presented for 3 core cycles. The
+bench's port scoreboard checks every rule of section 11.2 at the cycle. It
+sets its own copy of the bit in every core cycle in which ``verdict_valid``
+and ``verdict_data[193]`` are both high, and takes the window of a read or a
+clear from its ring edge t0. It expects the exact value where each verdict
+with bit 1 was presented only in cycles that end before t0 or first in a
+cycle that starts 3 or more core cycles after it, and accepts either value
+otherwise.
+
+Two runs are added, each of which fails on A0 and passes on A1. They are
+listed below. The zero_write run sends its requests in groups of four, back
+to back on an idle engine, so that round-robin dispatch gives one to each
+slice.
 
 ==========  ==================================================================  ===============================
 Run         Stimulus and expected outcome                                       Failure on A0
 ==========  ==================================================================  ===============================
-zero_write  zero-length writes in groups of four sent back to back on an idle   in-range zero-length writes
-            engine, so that round-robin dispatch gives one to each slice, with  return 0x00 where 0x10 is
-            each case of the interface specification, section 11.1, and         expected
-            zero-length reads and atomics and one-byte writes beside them
+zero_write  Every case of the interface specification, section 11.1,            in-range zero-length writes
+            zero-length requests of opcodes 0, 2 and 3 (A0's codes), and        return 0x00 where 0x10 is
+            in-range writes of length 2^k for k = 0 to 15 and of 0xFFFF         expected
+            (0x00), each in a group of four, so that every slice sees every
+            case and each length bit alone.
 stale_seen  STATUS read after a core reset (bit 17 is 0) and after a verdict    bit 17 reads 0 after the
-            with bit 1 (1), writes of 0x0001_0000 (kept), 0x0002_0000           stale-epoch verdict
-            (cleared) and 0x0003_0000 with REFUSED set (both cleared), a
-            clear while such a verdict is held with ``verdict_ready`` low
-            (stays set), verdicts of 0x20 and 0x40 only (stays 0), a ring
-            reset alone (kept), a core reset (status 2 during it, 0 after)
+            with bit 1 (1). Writes of 0x0001_0000 (kept), 0x0002_0000 with      stale-epoch verdict
+            REFUSED set (STALE_SEEN cleared, REFUSED kept) and 0x0003_0000
+            with REFUSED set (both cleared). A verdict 0x02 held with
+            ``verdict_ready`` low, with STATUS reads during the hold before
+            and after a clear (1 each time). For a read and for a clear, one
+            verdict with bit 1 presented only in cycles ending before t0 (the
+            read sees it, the clear clears it) and one first presented 3 or
+            more core cycles after t0 (the read does not see it, the clear
+            leaves the bit set again). Verdicts of 0x20 and 0x40 only (stays
+            0), a ring reset alone (kept), a core reset (status 2 during it, 0
+            after).
 ==========  ==================================================================  ===============================
+
+The two patches also add unit tests of the changed RTL, run by
+``make a1-unit``. ``tb/unit/tve_verdict_unit_a1_tb.sv`` checks the verdict
+unit's codes for every opcode at length 0, inside the region, at its end and
+below it, for writes of every single-bit length, and for random tokens.
+``tb/unit/tve_reg_block_a1_tb.sv`` checks the register block and the spare
+flop against the rule of section 14.2 in every core cycle, with a set in the
+cycle of a clear and of a read.
 
 Stepping A1 signs off with its own configuration, with the same limits and a
 ``[frozen]`` table, on its own netlists and layouts. Besides the sign-off

@@ -2,8 +2,10 @@
 # setup.tcl  Top settings by stage
 # ============================================================================
 
-set block_lefs [list $root/build/tve_slice/views/tve_slice.lef]
-set block_libs [list $root/build/tve_slice/views/tve_slice_CORNER.lib]
+# The slice's views come from the same build folder as the top.
+set slice_views [file normalize [file join [file dirname $::env(BUILD_DIR)] tve_slice views]]
+set block_lefs  [list $slice_views/tve_slice.lef]
+set block_libs  [list $slice_views/tve_slice_CORNER.lib]
 
 # ----------------------------------------------------------------------------
 # Floorplan

@@ -19,18 +19,23 @@ module tve_config_pipe (
     input  wire [2:0]  epoch_ceiling,
     output reg  [3:0]  slice_close,
 
-    // to the slices
-    output wire [3:0]  slice_key_valid,
-    input  wire [3:0]  slice_key_ready,
-    output reg         slice_key_commit,
-    output reg  [6:0]  slice_key_domain,
-    output reg  [4:0]  slice_key_round,
-    output reg  [31:0] slice_key_data,
-    output reg         slice_epoch_valid,
-    output reg  [6:0]  slice_epoch_domain,
-    output reg  [11:0] slice_epoch_value,
-    output reg  [2:0]  slice_epoch_ceiling,
-    input  wire [3:0]  slice_close_in,
+    // to the slices, one copy of each register per slice so that each copy
+    // can sit beside its slice
+    output wire [3:0]   slice_key_valid,
+    input  wire [3:0]   slice_key_ready,
+    output reg  [3:0]   slice_key_commit,
+    output reg  [27:0]  slice_key_domain,
+    output reg  [19:0]  slice_key_round,
+    output reg  [127:0] slice_key_data,
+    output reg  [3:0]   slice_epoch_valid,
+    output reg  [27:0]  slice_epoch_domain,
+    output reg  [47:0]  slice_epoch_value,
+    output reg  [11:0]  slice_epoch_ceiling,
+    input  wire [3:0]   slice_close_in,
+
+    // second epoch stage for the ingress stages' revocation match
+    output reg         match_epoch_valid,
+    output reg  [6:0]  match_epoch_domain,
 
     // copy of the second epoch stage for the release stages
     output reg         east_epoch_valid,
@@ -41,43 +46,47 @@ module tve_config_pipe (
     // Key write buffer
     // ------------------------------------------------------------------------
 
-    // One entry, broadcast. Each slice takes it once, and the entry is freed
-    // when the last slice has taken it, so slices never see a duplicate.
+    // One entry, broadcast. A slice's offer is a flag of its own, set when
+    // the entry is loaded and cleared at that slice's take, so a slice never
+    // sees a duplicate. The entry is freed from the registered flags, one
+    // cycle after the last take, so no slice's ready has to reach the shared
+    // entry across the band within one cycle.
     reg        key_full;
-    reg  [3:0] key_taken;
-    wire [3:0] key_take_now;
-    wire [3:0] key_taken_next;
+    reg  [3:0] key_offer;
     wire       key_done;
     wire       key_load;
 
-    assign slice_key_valid = {4{key_full}} & ~key_taken;
-    assign key_take_now    = slice_key_valid & slice_key_ready;
-    assign key_taken_next  = key_taken | key_take_now;
-    assign key_done        = key_full & (key_taken_next == 4'hf);
+    assign slice_key_valid = key_offer;
+    assign key_done        = key_full & (key_offer == 4'h0);
     assign key_ready       = ~key_full & ~reset;
     assign key_load        = key_valid & key_ready;
 
     always @(posedge clk) begin
         if (reset) begin
-            key_full  <= 1'b0;
-            key_taken <= 4'h0;
+            key_full <= 1'b0;
         end else if (key_load) begin
-            key_full  <= 1'b1;
-            key_taken <= 4'h0;
+            key_full <= 1'b1;
         end else if (key_done) begin
-            key_full  <= 1'b0;
-            key_taken <= 4'h0;
+            key_full <= 1'b0;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (reset) begin
+            key_offer <= 4'h0;
+        end else if (key_load) begin
+            key_offer <= 4'hf;
         end else begin
-            key_taken <= key_taken_next;
+            key_offer <= key_offer & ~slice_key_ready;
         end
     end
 
     always @(posedge clk) begin
         if (key_load) begin
-            slice_key_commit <= key_commit;
-            slice_key_domain <= key_domain;
-            slice_key_round  <= key_round;
-            slice_key_data   <= key_data;
+            slice_key_commit <= {4{key_commit}};
+            slice_key_domain <= {4{key_domain}};
+            slice_key_round  <= {4{key_round}};
+            slice_key_data   <= {4{key_data}};
         end
     end
 
@@ -98,11 +107,13 @@ module tve_config_pipe (
     always @(posedge clk) begin
         if (reset) begin
             epoch_valid_q     <= 1'b0;
-            slice_epoch_valid <= 1'b0;
+            slice_epoch_valid <= 4'h0;
+            match_epoch_valid <= 1'b0;
             east_epoch_valid  <= 1'b0;
         end else begin
             epoch_valid_q     <= epoch_valid;
-            slice_epoch_valid <= epoch_valid_q;
+            slice_epoch_valid <= {4{epoch_valid_q}};
+            match_epoch_valid <= epoch_valid_q;
             east_epoch_valid  <= epoch_valid_q;
         end
     end
@@ -111,10 +122,11 @@ module tve_config_pipe (
         epoch_domain_q      <= epoch_domain;
         epoch_value_q       <= epoch_value;
         epoch_ceiling_q     <= epoch_ceiling;
-        slice_epoch_domain  <= epoch_domain_q;
+        slice_epoch_domain  <= {4{epoch_domain_q}};
+        match_epoch_domain  <= epoch_domain_q;
         east_epoch_domain   <= epoch_domain_q;
-        slice_epoch_value   <= epoch_value_q;
-        slice_epoch_ceiling <= epoch_ceiling_q;
+        slice_epoch_value   <= {4{epoch_value_q}};
+        slice_epoch_ceiling <= {4{epoch_ceiling_q}};
     end
 
     // ------------------------------------------------------------------------

@@ -96,14 +96,16 @@ module tve_top (
 
     wire [3:0]  config_key_valid;
     wire [3:0]  config_key_ready;
-    wire        config_key_commit;
-    wire [6:0]  config_key_domain;
-    wire [4:0]  config_key_round;
-    wire [31:0] config_key_data;
+    wire [3:0]   part_key_commit;
+    wire [27:0]  part_key_domain;
+    wire [19:0]  part_key_round;
+    wire [127:0] part_key_data;
+    wire [3:0]   part_epoch_valid;
+    wire [27:0]  part_epoch_domain;
+    wire [47:0]  part_epoch_value;
+    wire [11:0]  part_epoch_ceiling;
     wire        bump_valid;
     wire [6:0]  bump_domain;
-    wire [11:0] bump_value;
-    wire [2:0]  bump_ceiling;
     wire [3:0]  config_close;
     wire        east_bump_valid;
     wire [6:0]  east_bump_domain;
@@ -124,15 +126,17 @@ module tve_top (
         .slice_close         (slice_close),
         .slice_key_valid     (config_key_valid),
         .slice_key_ready     (config_key_ready),
-        .slice_key_commit    (config_key_commit),
-        .slice_key_domain    (config_key_domain),
-        .slice_key_round     (config_key_round),
-        .slice_key_data      (config_key_data),
-        .slice_epoch_valid   (bump_valid),
-        .slice_epoch_domain  (bump_domain),
-        .slice_epoch_value   (bump_value),
-        .slice_epoch_ceiling (bump_ceiling),
+        .slice_key_commit    (part_key_commit),
+        .slice_key_domain    (part_key_domain),
+        .slice_key_round     (part_key_round),
+        .slice_key_data      (part_key_data),
+        .slice_epoch_valid   (part_epoch_valid),
+        .slice_epoch_domain  (part_epoch_domain),
+        .slice_epoch_value   (part_epoch_value),
+        .slice_epoch_ceiling (part_epoch_ceiling),
         .slice_close_in      (config_close),
+        .match_epoch_valid   (bump_valid),
+        .match_epoch_domain  (bump_domain),
         .east_epoch_valid    (east_bump_valid),
         .east_epoch_domain   (east_bump_domain)
     );
@@ -306,14 +310,14 @@ module tve_top (
         .return_credit        (return_credit[0]),
         .config_key_valid     (config_key_valid[0]),
         .config_key_ready     (config_key_ready[0]),
-        .config_key_commit    (config_key_commit),
-        .config_key_domain    (config_key_domain),
-        .config_key_round     (config_key_round),
-        .config_key_data      (config_key_data),
-        .config_epoch_valid   (bump_valid),
-        .config_epoch_domain  (bump_domain),
-        .config_epoch_value   (bump_value),
-        .config_epoch_ceiling (bump_ceiling),
+        .config_key_commit    (part_key_commit[0]),
+        .config_key_domain    (part_key_domain[6:0]),
+        .config_key_round     (part_key_round[4:0]),
+        .config_key_data      (part_key_data[31:0]),
+        .config_epoch_valid   (part_epoch_valid[0]),
+        .config_epoch_domain  (part_epoch_domain[6:0]),
+        .config_epoch_value   (part_epoch_value[11:0]),
+        .config_epoch_ceiling (part_epoch_ceiling[2:0]),
         .config_close         (config_close[0]),
         .scan_en              (scan_en),
         .scan_mode            (scan_mode),
@@ -333,14 +337,14 @@ module tve_top (
         .return_credit        (return_credit[1]),
         .config_key_valid     (config_key_valid[1]),
         .config_key_ready     (config_key_ready[1]),
-        .config_key_commit    (config_key_commit),
-        .config_key_domain    (config_key_domain),
-        .config_key_round     (config_key_round),
-        .config_key_data      (config_key_data),
-        .config_epoch_valid   (bump_valid),
-        .config_epoch_domain  (bump_domain),
-        .config_epoch_value   (bump_value),
-        .config_epoch_ceiling (bump_ceiling),
+        .config_key_commit    (part_key_commit[1]),
+        .config_key_domain    (part_key_domain[13:7]),
+        .config_key_round     (part_key_round[9:5]),
+        .config_key_data      (part_key_data[63:32]),
+        .config_epoch_valid   (part_epoch_valid[1]),
+        .config_epoch_domain  (part_epoch_domain[13:7]),
+        .config_epoch_value   (part_epoch_value[23:12]),
+        .config_epoch_ceiling (part_epoch_ceiling[5:3]),
         .config_close         (config_close[1]),
         .scan_en              (scan_en),
         .scan_mode            (scan_mode),
@@ -360,14 +364,14 @@ module tve_top (
         .return_credit        (return_credit[2]),
         .config_key_valid     (config_key_valid[2]),
         .config_key_ready     (config_key_ready[2]),
-        .config_key_commit    (config_key_commit),
-        .config_key_domain    (config_key_domain),
-        .config_key_round     (config_key_round),
-        .config_key_data      (config_key_data),
-        .config_epoch_valid   (bump_valid),
-        .config_epoch_domain  (bump_domain),
-        .config_epoch_value   (bump_value),
-        .config_epoch_ceiling (bump_ceiling),
+        .config_key_commit    (part_key_commit[2]),
+        .config_key_domain    (part_key_domain[20:14]),
+        .config_key_round     (part_key_round[14:10]),
+        .config_key_data      (part_key_data[95:64]),
+        .config_epoch_valid   (part_epoch_valid[2]),
+        .config_epoch_domain  (part_epoch_domain[20:14]),
+        .config_epoch_value   (part_epoch_value[35:24]),
+        .config_epoch_ceiling (part_epoch_ceiling[8:6]),
         .config_close         (config_close[2]),
         .scan_en              (scan_en),
         .scan_mode            (scan_mode),
@@ -387,14 +391,14 @@ module tve_top (
         .return_credit        (return_credit[3]),
         .config_key_valid     (config_key_valid[3]),
         .config_key_ready     (config_key_ready[3]),
-        .config_key_commit    (config_key_commit),
-        .config_key_domain    (config_key_domain),
-        .config_key_round     (config_key_round),
-        .config_key_data      (config_key_data),
-        .config_epoch_valid   (bump_valid),
-        .config_epoch_domain  (bump_domain),
-        .config_epoch_value   (bump_value),
-        .config_epoch_ceiling (bump_ceiling),
+        .config_key_commit    (part_key_commit[3]),
+        .config_key_domain    (part_key_domain[27:21]),
+        .config_key_round     (part_key_round[19:15]),
+        .config_key_data      (part_key_data[127:96]),
+        .config_epoch_valid   (part_epoch_valid[3]),
+        .config_epoch_domain  (part_epoch_domain[27:21]),
+        .config_epoch_value   (part_epoch_value[47:36]),
+        .config_epoch_ceiling (part_epoch_ceiling[11:9]),
         .config_close         (config_close[3]),
         .scan_en              (scan_en),
         .scan_mode            (scan_mode),
