@@ -11,3 +11,4 @@ R08,tve_top,d86d220,GDS and signoff timing,5.9,0,11.7,0,0,162587,64631,top route
 R09,tve_slice,0de976b,whole signoff,19.0,0,8.7,0,0,25605,63984,26 checks pass; design failed on a description corrected after the run started
 R09,tve_top,0de976b,whole signoff,25.8,0,11.6,0,0,162587,279239,27 checks pass; crossings failed for want of entries then added; levels failed on the slice run
 R10,tve_top,b305139,place,23.1,0,n/a,n/a,n/a,162587,n/a,spare bands per region and 70 grid groups: farthest cell 16.8 um (was 31.3); spare gates protected before placement
+R11,tve_top,b10b5f1,global route,2.1,0,n/a,n/a,n/a,162587,n/a,key offer flags and per-slice key and epoch registers; was -27.7 to -30.9 at global route

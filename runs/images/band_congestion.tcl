@@ -2,9 +2,12 @@
 # band_congestion.tcl  Global-route congestion map of the top
 # ============================================================================
 
+# The top's settings give the routing layers and track reserve. They look
+# for the slice's views beside the top's build folder, which holds the DEF.
 set flow_dir [file normalize [file join [file dirname [info script]] ../../flow]]
-source $flow_dir/common/kit.tcl
 set root [file dirname $flow_dir]
+set ::env(BUILD_DIR) [file dirname [file normalize $::env(DEF)]]
+source $flow_dir/common/kit.tcl
 source $flow_dir/tve_top/setup.tcl
 
 foreach lef $::env(LEFS) {
