@@ -1222,7 +1222,11 @@ padded or cut to meet an estimate.
 15.2 Frozen outline
 -------------------
 
-The RTL was frozen at commit d86d220. The outline below is derived from the
+The RTL was first frozen at commit d86d220. Two changes followed for failing
+checks, each with its run: more top spare groups for the spare reach (run
+R10) and the key handshake and broadcast registers beside each slice for the
+top's worst setup paths (run R11). The RTL of stepping A0 is frozen at commit
+b10b5f1, and the outline did not change. The outline below is derived from the
 measured slice area at 62% starting utilization and from the 2:1 die with the
 keep-out. At the floorplan the slice held 61.7% of its core in cells (with
 their scan twins), taps and macros, so its core is 105.84 x 241.92 um
