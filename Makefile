@@ -57,11 +57,17 @@ stream = python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
 		-rd tech_file=$(2)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py >> $(2)/logs/6_gds.log 2>&1 \
 	|| { rm -f $@; tail -20 $(2)/logs/6_gds.log; exit 1; }
 
+# The level is drawn at several times the size given and then reduced by
+# averaging, since the viewer leaves out cells smaller than a pixel.
 # $(call picture,DEF,PNG,SIZE_PX,BLOCK_LEFS)
-picture = mkdir -p $(BUILD)/pictures && \
-	QT_QPA_PLATFORM=offscreen DEF=$(1) IMAGE=$(2) SIZE=$(3) LEFS="$(KIT_LEFS) $(4)" \
-	openroad -no_splash -exit flow/picture.tcl > $(BUILD)/pictures/$(notdir $(2:.png=.log)) 2>&1 \
-	|| { tail -20 $(BUILD)/pictures/$(notdir $(2:.png=.log)); exit 1; }
+picture = mkdir -p $(BUILD)/pictures && rm -f $(BUILD)/pictures/$(notdir $(2:.png=_full.png)) && \
+	QT_QPA_PLATFORM=offscreen DEF=$(1) IMAGE=$(BUILD)/pictures/$(notdir $(2:.png=_full.png)) SIZE=$(3) \
+		LEFS="$(KIT_LEFS) $(4)" openroad -no_splash -exit flow/picture.tcl \
+		> $(BUILD)/pictures/$(notdir $(2:.png=.log)) 2>&1 && \
+	magick $(BUILD)/pictures/$(notdir $(2:.png=_full.png)) -scale $(3)x$(3) \
+		-set comment "Drawn by flow/picture.tcl from $(1) (make pictures)" \
+		-define png:exclude-chunks=date,time,bKGD,pHYs $(2) \
+	|| { rm -f $(2); tail -20 $(BUILD)/pictures/$(notdir $(2:.png=.log)); exit 1; }
 
 # ----------------------------------------------------------------------------
 # tve_slice
@@ -287,4 +293,5 @@ model:
 
 include scripts/checks.mk
 include tools/equivalence.mk
+include scripts/xor.mk
 include ci.mk

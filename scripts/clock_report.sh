@@ -114,6 +114,41 @@ for level in "${levels[@]}"; do
         done
     done
 done
+
+# ----------------------------------------------------------------------------
+# Tree slew by corner, worst over modes and clocks
+# ----------------------------------------------------------------------------
+echo
+echo "clock tree slew by corner"
+printf "  %-9s %-6s %8s %8s  %-7s %s\n" level corner slew limit verdict "worst pin"
+for level in "${levels[@]}"; do
+    for corner in "${corners[@]}"; do
+        logs=()
+        for mode in "${modes[@]}"; do
+            logs+=("$work/${level}_${corner}_$mode.log")
+        done
+        line=$(cat "${logs[@]}" 2>/dev/null | awk -v level=$level -v corner=$corner -v runs=${#modes[@]} '
+            $1 == "CLOCKS" && $2 == "DONE" { done++ }
+            $1 == "SLEW" {
+                seen++
+                if ($7 >= worst) { worst = $7; pin = $11 }
+                limit = $8
+                over += $9
+            }
+            END {
+                if (done < runs || !seen) {
+                    printf "  %-9s %-6s %8s %8s  %-7s %s\n", level, corner, "-", "-", "FAIL", "no result"
+                    exit 1
+                }
+                verdict = over ? "FAIL" : "PASS"
+                printf "  %-9s %-6s %8.1f %8.1f  %-7s %s\n", level, corner, worst, limit, verdict, pin
+                exit over ? 1 : 0
+            }')
+        [ $? -eq 0 ] || verdict=1
+        echo "$line"
+    done
+done
+
 echo
 [ $verdict -eq 0 ] || fail "a limit is broken or a run gave no result, see $work"
 echo "CLOCKS PASS"

@@ -13,9 +13,9 @@ set sdc       $::env(CLOCK_SDC)
 # ----------------------------------------------------------------------------
 # Limits
 # ----------------------------------------------------------------------------
-# Clock-pin slew is judged at the typical corner, where the kit's 60 ps applies.
+# Slew over the clock tree is held to 60 ps at every corner, the slow one
+# included, since the tree is built to meet it there.
 set slew_limit        [expr {[info exists ::env(CLOCK_SLEW_LIMIT)] ? $::env(CLOCK_SLEW_LIMIT) : 60.0}]
-set slew_limit_corner TT
 # Port registers within 5% of the period or 30 ps of the mean, the smaller.
 set spread_limit      [expr {[info exists ::env(CLOCK_SPREAD_LIMIT)] ? $::env(CLOCK_SPREAD_LIMIT) : 30.0}]
 set spread_pct        5.0
@@ -266,8 +266,7 @@ foreach name $clock_names {
             if {$over <= 20} { lappend over_pins [format "%s %.1f" [get_full_name $pin] $slew] }
         }
     }
-    set judged [expr {$corner eq $slew_limit_corner}]
-    set verdict [expr {!$judged ? "info" : ($over ? "FAIL" : "ok")}]
+    set verdict [expr {$over ? "FAIL" : "ok"}]
     puts [format "SLEW %-6s %-5s %-5s %-9s %6d %8.1f %8.1f %6d %s %s" \
         $level $mode $corner $name [llength $pins] $worst $slew_limit $over $verdict $worst_pin]
     if {$verdict eq "FAIL"} {

@@ -89,8 +89,9 @@ proc register_leaf_nets {} {
 proc attach_memory_clocks {detached} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+    set core [$block getCoreArea]
     set leaves [register_leaf_nets]
-    set attached 0
+    set buffers {}
     foreach {iterm port} $detached {
         set box [$iterm getBBox]
         set x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -115,19 +116,83 @@ proc attach_memory_clocks {detached} {
             }
         }
 
-        set name "clkbuf_memory_$attached"
+        set name "clkbuf_memory_[llength $buffers]"
         set buffer [odb::dbInst_create $block $master $name]
         set net [odb::dbNet_create $block "${name}_net"]
         $net setSigType CLOCK
         [$buffer findITerm A] connect $parent
         [$buffer findITerm Y] connect $net
         $iterm connect $net
-        $buffer setLocation [expr {max([[$block getCoreArea] xMin], $x - [$master getWidth])}] $y
+
+        # The buffer goes on the outer side of the pin, which lies on the
+        # memory's west edge or, for a mirrored memory, its east edge.
+        set memory [[$iterm getInst] getBBox]
+        if {2 * $x > [$memory xMin] + [$memory xMax]} {
+            set buffer_x [expr {min([$core xMax] - [$master getWidth], $x)}]
+        } else {
+            set buffer_x [expr {max([$core xMin], $x - [$master getWidth])}]
+        }
+        $buffer setLocation $buffer_x $y
         $buffer setPlacementStatus PLACED
-        incr attached
+        lappend buffers $name
     }
     detailed_placement
-    puts "clocks: $attached memory clock pins put on buffers of their own beside the register tree"
+    size_memory_clock_buffers $buffers
+    detailed_placement
+    puts "clocks: [llength $buffers] memory clock pins put on buffers of their own beside the register tree"
+}
+
+# Memory clock buffers, weakest first
+set memory_clock_buffers {
+    BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
+    BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+}
+
+# Slew that each memory clock net must meet at the slow corner with
+# estimated wires (ps). It stands 10% under the tree's limit of 60 ps, since
+# routed wires read differently from the estimate.
+set memory_clock_slew_target 54.0
+
+# Worst slew over the pins of a buffer's output net. With the slow and fast
+# corners loaded, the maximum is the slow corner's.
+proc output_net_slew {buffer} {
+    set worst 0.0
+    foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $buffer/Y]]] {
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    return $worst
+}
+
+# Each buffer steps up one size at a time until its own load, the memory's
+# clock pin and the wire to it, meets the target.
+proc size_memory_clock_buffers {buffers} {
+    global memory_clock_buffers memory_clock_slew_target
+    set block [ord::get_db_block]
+    set unit [$block getDbUnitsPerMicron]
+    set pending $buffers
+    while {[llength $pending]} {
+        estimate_parasitics -placement
+        set next {}
+        foreach name $pending {
+            set slew [output_net_slew $name]
+            set inst [$block findInst $name]
+            set size [lsearch -exact $memory_clock_buffers [[$inst getMaster] getName]]
+            if {$slew > $memory_clock_slew_target && $size < [llength $memory_clock_buffers] - 1} {
+                replace_cell [get_cells $name] [lindex $memory_clock_buffers [expr {$size + 1}]]
+                lappend next $name
+                continue
+            }
+
+            set net [get_nets -of_objects [get_pins $name/Y]]
+            set load [get_property $net capacitance]
+            set box [[$block findNet [get_full_name $net]] getTermBBox]
+            set length [expr {double([$box dx] + [$box dy]) / $unit}]
+            puts [format "clocks: %-18s %-20s %5.1f fF of load, %5.1f um of wire, %5.1f ps at SS%s" \
+                $name [[$inst getMaster] getName] $load $length $slew \
+                [expr {$slew > $memory_clock_slew_target ? ", over the target at the largest size" : ""}]]
+        }
+        set pending $next
+    }
 }
 
 # Mid-point of the early and late clock arrival at a register clock pin at

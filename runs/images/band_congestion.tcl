@@ -26,8 +26,8 @@ global_route -allow_congestion -congestion_report_file $::env(REPORT) -verbose
 # ----------------------------------------------------------------------------
 # Map
 # ----------------------------------------------------------------------------
-# Usage against the tracks left after the reserve, all layers and both
-# directions, over macros, blockages and the keep-out.
+# Each gcell's track usage against its capacity, over all layers and both
+# directions. Macros, blockages and the keep-out are drawn beneath.
 proc draw_map {} {
     gui::set_display_controls "Shape Types/Routing/*" visible false
     gui::set_display_controls "Nets/Power" visible false
@@ -39,11 +39,17 @@ proc draw_map {} {
     gui::set_display_controls "Heat Maps/Routing Congestion" visible true
     gui::set_heatmap Routing ShowLegend 1
     gui::set_heatmap Routing rebuild
+    gui::dump_heatmap Routing $::env(DUMP)
 
+    # The band and twice its height, which takes in the foot of the slices
+    # and of the east block
     set block [ord::get_db_block]
+    set unit [$block getDbUnitsPerMicron]
     set die [$block getDieArea]
-    set long_um [expr {double(max([$die dx], [$die dy])) / [$block getDbUnitsPerMicron]}]
-    save_image -resolution [expr {$long_um / $::env(SIZE)}] $::env(IMAGE)
+    set width [expr {double([$die dx]) / $unit}]
+    set height [expr {2.0 * $::band_height}]
+    save_image -area [list -4 -4 [expr {$width + 4}] $height] \
+        -resolution [expr {($width + 8) / $::env(SIZE)}] $::env(IMAGE)
 }
 
 gui::show draw_map false
