@@ -294,4 +294,5 @@ model:
 include scripts/checks.mk
 include tools/equivalence.mk
 include scripts/xor.mk
+include eco/tree.mk
 include ci.mk

@@ -13,9 +13,11 @@ part of the specification (``doc/plan.rst``) and the interface specification
 (``doc/interface.rst``). Bench runs are the testbench's twelve runs (workload, latency, rekey,
 revoke, backpressure, errors, registers, reset_core, reset_ring, reset_both,
 random_start and rekey_load), and "bench run reset" stands for the three reset
-runs. DR-1 to DR-13 came from the first review, DR-14
-to DR-18 from a second review of the plan, and DR-19 on were found while the
-specification was written.
+runs. Stepping A1's bench adds the runs zero_write and stale_seen (plan
+section 14.5). DR-1 to DR-13 came from the first review, DR-14
+to DR-18 from a second review of the plan, DR-19 to DR-27 were found while the
+specification was written, and DR-28 on came from a review of stepping A1's
+specification (plan section 14, interface specification section 11).
 
 .. list-table:: Findings
    :header-rows: 1
@@ -134,8 +136,10 @@ specification was written.
        array and release path, and restoring it takes far more than 30 gates.
      - medium
      - A1 reports a zero-length write with the out-of-range bit inside the
-       slice's verdict unit.
-     - Spare-gate count of the A1 ECO and its equivalence to the changed RTL.
+       slice's verdict unit, through bit 35 of the registered start pages, so
+       that A0's own comparator sets it. A0 ties nothing off for A1.
+     - Bench run zero_write on A1. Spare-cell count of the A1 ECO and its
+       equivalence to the patched RTL.
    * - DR-14
      - Four slices each return two stale tokens back to back. All four single
        staging registers are full in cycle 4, only one is written per cycle,
@@ -213,18 +217,24 @@ specification was written.
        path and its bit in the response FIFO, and A1 cannot bring the sticky
        bit to the ring with 30 gates.
      - medium
-     - A0 already has the sticky flop as a kept spare scan flop with its D
-       input tied low, and STATUS bit 17 is read from its output.
-     - Equivalence of the A0 netlist with the flop kept. Spare-gate count of
-       the A1 ECO. Bench run registers, bit 17 reading 0 in A0.
+     - A0's STATUS bit 17 is a constant 0 and A0 has no sticky flop. The
+       response word's bit 17 flop is kept, because bit 17 of ID, KEY_DATA,
+       EPOCH, RELEASED and SCRATCH is read through it, so A1 adds only the
+       STATUS term at its input and takes the spare flop
+       ``u_spare_regs0.u_flop_0`` for the bit (plan section 14.2).
+     - Bench run registers, bit 17 reading 0 in A0. Bench run stale_seen on
+       A1. Spare-cell count of the A1 ECO and its equivalence to the patched
+       RTL.
    * - DR-21
      - The sticky bit's set term comes from the verdict output register at the
        east edge. With the register block at the band's west end it is a net of
        about 450 um, which a metal-only change must close in one 680 ps cycle
        with spare buffers only.
      - medium
-     - The register block and its A1 spare group sit at the band's east end,
-       beside the east block.
+     - The register block sits at the band's east end beside the east block,
+       with its four A1 spare groups packed beside it. The set term is one
+       NAND2 beside the output register, with two pairs of inverters on the
+       net where needed (plan section 14.2).
      - A1 timing sign-off at SS. Floorplan check in CI (register block place).
    * - DR-22
      - A slice above 110,000 synthesized cells goes to STAGES = 8, which halves
@@ -278,3 +288,123 @@ specification was written.
        beat that can arrive meanwhile. The response latency bound holds on an
        idle ring, and the master must leave idle cycles.
      - Bench run registers with passing frames for other nodes.
+   * - DR-28
+     - The plan let the STALE_SEEN clear reuse A0's decode of a STATUS write
+       that clears REFUSED. That net is take, write, address 8'h01 and data
+       bit 16 (R09), so a write of 0x0002_0000 would not clear STALE_SEEN and
+       only 0x0003_0000 would, against the interface specification's table.
+       A STATUS read needs an address decode of its own in any case.
+     - medium
+     - The reuse is struck. The clear takes that gate's other three inputs with
+       data bit 17, about 3 cells, and never data bit 16. The read decode is
+       built from A0's nets for the address bits and the take (plan section
+       14.2).
+     - Bench run stale_seen, a write of 0x0002_0000 with REFUSED set. Unit test
+       ``tb/unit/tve_reg_block_a1_tb.sv``, which fails when the clear takes
+       data bit 16.
+   * - DR-29
+     - The patched RTL held the sticky bit in a new register of the register
+       block, while A1's netlist holds it in a spare flop of another name.
+       Equivalence had no rule that pairs the two, so the A1 proof could not
+       close.
+     - medium
+     - The A1 patches keep every register name of A0's layout. The sticky
+       bit's patch instantiates ``u_spare_regs0`` as ``tve_spare_group_a1``,
+       whose ``u_flop_0`` takes D and drives QN through ports under its own
+       name, and the zero-length patch changes only the D logic of
+       ``range_start_page[35]`` and ``access_start_page[35]`` (plan section
+       14).
+     - A1 equivalence of each level's netlist with the patched RTL. Unit tests
+       of both patches (``make a1-unit``).
+   * - DR-30
+     - The reference model sets STALE_SEEN when the port accepts a verdict, the
+       interface specification when it is presented. With a 0x02 verdict held
+       by verdict_ready low and a STATUS read completing during the hold, the
+       specification gives 1 and the model 0, and likewise for a read after a
+       clear during the hold. The model has no window around t0.
+     - medium
+     - The model's claim is limited to section 11.1 and to the end states of
+       section 11.2. The bench's port scoreboard sets its own copy of the bit
+       in every cycle with verdict_valid and verdict_data[193] high and
+       accepts either value inside the window around t0 (plan section 14.5).
+     - Bench run stale_seen, STATUS reads during a hold before and after a
+       clear.
+   * - DR-31
+     - The stale_seen run did not pin the rule. A design that sets the bit on
+       acceptance passed it, an ECO in which bit 17 also clears REFUSED passed
+       the 0x0002_0000 write whenever REFUSED was 0, and no case tested the
+       window around t0.
+     - medium
+     - The run reads STATUS during a hold before and after a clear, expecting
+       1, writes 0x0002_0000 with REFUSED set, expecting REFUSED kept, and
+       for a read and for a clear presents one stale verdict only in cycles
+       ending before t0 and one first 3 or more core cycles after t0 (plan
+       section 14.5).
+     - Bench run stale_seen. Unit test ``tb/unit/tve_reg_block_a1_tb.sv``,
+       which fails when bit 17 also clears REFUSED or when a clear wins over
+       a set.
+   * - DR-32
+     - The zero_write run sent lengths 0 and 1 only and no opcode 3, so a
+       length compare that left out any of bits 1 to 15, or an opcode decode
+       that took opcode[0] alone, passed it.
+     - medium
+     - The run adds in-range writes of length 2^k for k = 0 to 15 and of
+       0xFFFF, and zero-length requests of opcodes 0, 2 and 3, each in a group
+       of four so that every slice sees every case (plan section 14.5).
+     - Bench run zero_write. Unit test
+       ``tb/unit/tve_verdict_unit_a1_tb.sv``, which fails with the length
+       compare cut to bits 14:0 or the opcode decode cut to opcode[0].
+   * - DR-33
+     - The cell list of the zero-length check assumed true outputs of the side
+       table's read register. Its flops are SDFHx1 with QN only, and length
+       bits 2, 4, 6, 7, 10, 12, 13 and 15 have no inverter, so the listed
+       tree cannot be wired. The inverters ahead of the two start-page
+       registers were to be left with open outputs, but each drives three
+       more loads (R09).
+     - low
+     - The tree starts with NAND2 on QN, 10 NAND2 and 5 NOR2, and the check
+       takes 20 cells in all. The ECO cuts only the two registers' D pins
+       from those inverters (plan section 14.1).
+     - Spare-cell count of the A1 ECO. A1 equivalence of the slice with the
+       patched RTL.
+   * - DR-34
+     - In R09 the spare groups meant for the A1 changes lay far from their
+       units, and placement had removed every group's BUFx2 and the slice's
+       INVx1, so the A1 cell lists counted on cells that were not there.
+     - medium
+     - The groups meant for one unit are packed beside it, and every spare gate
+       is protected before global placement (plan section 13). Section 14.3
+       marks the R09 distances and counts as such.
+     - Floorplan check in CI (spare distance). Spare-cell count of the A1
+       ECO.
+   * - DR-35
+     - 2% of the top's 28,000 estimated instances is 560 cells, 17.5 groups of
+       32, so a count of 17 groups falls short.
+     - low
+     - The top needs at least 18 groups, and its count is set from the measured
+       instances (plan section 13).
+     - Floorplan check in CI (spare share), 4.0% of the top's instances in run
+       R10.
+   * - DR-36
+     - The interface specification, section 11.2, said that a held verdict
+       setting the bit in each cycle leaves the same result as setting it
+       once, which is false when a clear arrives during the hold. It said
+       that the bit stays set when a clear meets a presented verdict, which
+       misses a bit at 0 and a 0x02 verdict first presented in the clear's own
+       cycle (1 afterwards), and its "after the last clear" left out the
+       clear's own cycle.
+     - low
+     - Reworded: the bit is 1 after a clear during a hold and after a clear
+       that meets a presented verdict, and a read shows every verdict
+       presented in or after the cycle of the last clear.
+     - Unit test ``tb/unit/tve_reg_block_a1_tb.sv``, a set in the cycle of a
+       clear with the bit at 0. Bench run stale_seen, a clear during a
+       hold.
+   * - DR-37
+     - The plan gave the slice's verdict queue four entries, while
+       ``tve_return_sender`` declares eight.
+     - low
+     - Plan section 5.6 gives the eight entries and says that at most four are
+       held, because verdicts queue only while a four-beat replay token is
+       sent.
+     - Bench run rekey, which sends replay tokens while verdicts return.
