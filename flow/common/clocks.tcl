@@ -138,6 +138,19 @@ proc attach_memory_clocks {detached} {
     }
     detailed_placement
     size_memory_clock_buffers $buffers
+
+    # Each memory buffer's input hangs on a net of the register tree, whose
+    # driver is sized up the same way for the added load.
+    set parents {}
+    foreach name $buffers {
+        foreach iterm [[[[$block findInst $name] findITerm A] getNet] getITerms] {
+            set driver [[$iterm getInst] getName]
+            if {[$iterm isOutputSignal] && $driver ni $parents} {
+                lappend parents $driver
+            }
+        }
+    }
+    size_memory_clock_buffers $parents
     detailed_placement
     puts "clocks: [llength $buffers] memory clock pins put on buffers of their own beside the register tree"
 }
@@ -177,7 +190,7 @@ proc size_memory_clock_buffers {buffers} {
             set slew [output_net_slew $name]
             set inst [$block findInst $name]
             set size [lsearch -exact $memory_clock_buffers [[$inst getMaster] getName]]
-            if {$slew > $memory_clock_slew_target && $size < [llength $memory_clock_buffers] - 1} {
+            if {$slew > $memory_clock_slew_target && $size >= 0 && $size < [llength $memory_clock_buffers] - 1} {
                 replace_cell [get_cells $name] [lindex $memory_clock_buffers [expr {$size + 1}]]
                 lappend next $name
                 continue
@@ -189,7 +202,7 @@ proc size_memory_clock_buffers {buffers} {
             set length [expr {double([$box dx] + [$box dy]) / $unit}]
             puts [format "clocks: %-18s %-20s %5.1f fF of load, %5.1f um of wire, %5.1f ps at SS%s" \
                 $name [[$inst getMaster] getName] $load $length $slew \
-                [expr {$slew > $memory_clock_slew_target ? ", over the target at the largest size" : ""}]]
+                [expr {$slew > $memory_clock_slew_target ? ", over the target at the largest size it may take" : ""}]]
         }
         set pending $next
     }

@@ -6,5 +6,7 @@
 # views carry their own insertion delay; ring_clk reaches the ring stop and
 # the ring side of the crossings. Skew is held to what the port registers
 # may have against the mean.
+# The tree aims at 52 ps of slew, under the constraints' 60, so that the
+# memory buffers hung on it afterwards leave room at SS.
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-    -max_skew 30 -sink_clustering_size 24 -sink_clustering_max_diameter 40
+    -max_skew 30 -max_slew 52 -sink_clustering_size 24 -sink_clustering_max_diameter 40
