@@ -65,3 +65,15 @@ input_ns  = [0.0, 0.270]
 output_ns = [0.0, 0.340]
 driver    = "BUFx2_ASAP7_75t_L"
 load_ff   = 2.0
+
+# ----------------------------------------------------------------------------
+# Slice bench
+# ----------------------------------------------------------------------------
+# The top's bench sees no slice port, so this bench drives one slice at its
+# own ports: each token back exactly once, replays against their credits and
+# bound, the config queue's depth and the close. It counts for coverage and
+# mutants, and not at a release.
+[[extra_bench]]
+top      = "tve_slice_tb"
+files    = ["tb/tve_tb_pkg.sv", "tb/tve_slice_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]

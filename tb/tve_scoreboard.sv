@@ -31,7 +31,23 @@ module tve_scoreboard
   // verdict means a request was released before its token returned
   localparam longint MIN_LATENCY = 140;
 
+  // The specification's crossing latency: an epoch write is first visible in
+  // the core at most 3 core cycles after the ring edge that samples it.
+  localparam longint CROSSING = 3;
+
   change_t       history [128][$];
+
+  // Epoch writes (domain, core cycle of the ring edge that sampled the write)
+  // and checked verdicts (domain, accepted, first presented, code), for the
+  // revocation figure. A write is recorded after its edge, so the figure is
+  // worked out at the end of the run.
+  int            bump_domain [$];
+  longint        bump_edge [$];
+  int            seen_domain [$];
+  longint        seen_accepted [$];
+  longint        seen_presented [$];
+  logic [7:0]    seen_code [$];
+
   logic [191:0]  expected_request [$];
   longint        expected_accept [$];
 
@@ -121,6 +137,8 @@ module tve_scoreboard
   // beat: it may kill requests accepted up to 13 cycles later and must have
   // killed every earlier one whose verdict is first presented after that.
   task automatic epoch_sampled(input int domain, input longint sampled);
+    bump_domain.push_back(domain);
+    bump_edge.push_back(sampled);
     for (int i = history[domain].size() - 1; i >= 0; i--) begin
       if (history[domain][i].is_epoch && history[domain][i].t_end == NEVER) begin
         history[domain][i].t_start = sampled;
@@ -234,6 +252,7 @@ module tve_scoreboard
       expected_request.delete();
       expected_accept.delete();
       clear_history();
+      clear_bumps();
       presenting = 1'b0;
       reset_seen <= 1'b0;
     end
@@ -269,8 +288,65 @@ module tve_scoreboard
       fail($sformatf("domain %0d accepted at %0d presented at %0d, sooner than its token can be computed",
                      r.domain, accepted, present_since));
     code_count[code] = code_count[code] + 1;
+    seen_domain.push_back(int'(r.domain));
+    seen_accepted.push_back(accepted);
+    seen_presented.push_back(present_since);
+    seen_code.push_back(code);
     if (verbose)
       $display("verdict domain %0d code %02h latency %0d", r.domain, code, cycle - accepted);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Revocation block
+  // --------------------------------------------------------------------------
+
+  task automatic clear_bumps();
+    bump_domain.delete();
+    bump_edge.delete();
+    seen_domain.delete();
+    seen_accepted.delete();
+    seen_presented.delete();
+    seen_code.delete();
+  endtask
+
+  // Release counts as blocked from the cycle after the last verdict of an
+  // earlier request of the domain that was first presented without the
+  // kill. Requests accepted up to the cycle before the sampling edge count
+  // as earlier, the margin that allowed_codes takes for the edges' order. A
+  // write counts only when such a verdict was first presented within the
+  // bound. The bench sees the ring edge, not cycle 0, so the count from the
+  // edge is converted with the crossing latency above.
+  task automatic report_revocation();
+    int     writes;
+    longint worst_edge;
+    longint last_live;
+    logic   seen;
+    writes     = 0;
+    worst_edge = 0;
+    foreach (bump_edge[i]) begin
+      last_live = -1;
+      seen      = 1'b0;
+      foreach (seen_domain[j]) begin
+        if (seen_domain[j] != bump_domain[i] || seen_accepted[j] >= bump_edge[i] - 1
+            || seen_presented[j] < bump_edge[i])
+          continue;
+        if (seen_presented[j] - bump_edge[i] <= KILL_BOUND)
+          seen = 1'b1;
+        if (seen_code[j] != CODE_REVOKED && seen_presented[j] - bump_edge[i] > last_live)
+          last_live = seen_presented[j] - bump_edge[i];
+      end
+      if (!seen)
+        continue;
+      writes++;
+      if (last_live + 1 > worst_edge)
+        worst_edge = last_live + 1;
+    end
+    if (writes == 0)
+      return;
+    $display("revocation: %0d epoch writes met verdicts of earlier requests of their domain; release blocked at most %0d core cycles after the ring edge that sampled the write",
+             writes, worst_edge);
+    // cycle 0 taken as the edge plus the crossing latency of 3 core cycles
+    $display("FIGURE revocation_worst_cycles %0d", worst_edge > CROSSING ? worst_edge - CROSSING : 0);
   endtask
 
   function automatic int outstanding();

@@ -33,17 +33,6 @@ module tve_tb;
   localparam int RING_RESET_CYCLES = 16;
   localparam int LATENCY_LIMIT     = 160;
 
-  localparam int KIND_PASS        = 0;
-  localparam int KIND_TAG         = 1;
-  localparam int KIND_EPOCH       = 2;
-  localparam int KIND_RIGHTS      = 3;
-  localparam int KIND_OPCODE      = 4;
-  localparam int KIND_OPCODE3     = 5;
-  localparam int KIND_RANGE_LOW   = 6;
-  localparam int KIND_RANGE_HIGH  = 7;
-  localparam int KIND_ZERO_LENGTH = 8;
-  localparam int KIND_RANDOM      = 9;
-
   // --------------------------------------------------------------------------
   // Clocks, resets and the design
   // --------------------------------------------------------------------------
@@ -228,106 +217,8 @@ module tve_tb;
     return KIND_TAG;
   endfunction
 
-  function automatic logic [2:0] granted_rights(input logic [2:0] ceiling, input logic [1:0] opcode);
-    logic [2:0] rights;
-    rights = 3'($urandom) & ceiling;
-    rights[opcode] = 1'b1;
-    return rights;
-  endfunction
-
   function automatic request_t make_request(input int domain, input int kind);
-    domain_state_t state;
-    request_t      r;
-    logic [2:0]    ceiling;
-    logic [63:0]   base;
-    logic [63:0]   size;
-    logic [63:0]   offset;
-    logic [1:0]    opcode;
-    int            choice;
-
-    state   = u_score.latest(domain);
-    ceiling = state.ceiling == 3'b000 ? 3'b001 : state.ceiling;
-
-    // granted opcode
-    do
-      opcode = 2'($urandom_range(2));
-    while (!ceiling[opcode]);
-
-    r.domain     = 7'(domain);
-    r.epoch      = state.epoch;
-    r.opcode     = opcode;
-    r.rights     = granted_rights(ceiling, opcode);
-    r.queue_pair = 16'($urandom);
-
-    // region and an access inside it
-    choice = $urandom_range(7);
-    if (choice == 0)
-      r.region_page = 36'hf_ffff_ffff - 36'($urandom_range(64));
-    else if (choice == 1)
-      r.region_page = 36'($urandom_range(16));
-    else
-      r.region_page = {4'($urandom), 32'($urandom)};
-    r.region_pages = $urandom_range(3) == 0 ? 20'($urandom_range(1, 3)) : 20'($urandom_range(1, 20'hfffff));
-    base = {16'b0, r.region_page, 12'b0};
-    size = {32'b0, r.region_pages, 12'b0};
-    if (base + size > 64'h1_0000_0000_0000)
-      size = 64'h1_0000_0000_0000 - base;
-    r.length = size < 64'h10000 ? 16'($urandom_range(1, int'(size) > 65535 ? 65535 : int'(size)))
-                                : 16'($urandom_range(1, 65535));
-    choice = $urandom_range(5);
-    if (choice == 0)
-      offset = 0;
-    else if (choice == 1)
-      offset = size - {48'b0, r.length};
-    else
-      offset = ({$urandom, $urandom}) % (size - {48'b0, r.length} + 1);
-    r.address = 48'(base + offset);
-
-    // deliberate faults
-    case (kind)
-      KIND_EPOCH:
-        r.epoch = state.epoch ^ 12'($urandom_range(1, 4095));
-      KIND_RIGHTS:
-        if (ceiling != 3'b111) begin
-          do
-            choice = $urandom_range(2);
-          while (ceiling[choice]);
-          r.rights[choice] = 1'b1;
-        end
-      KIND_OPCODE: begin
-        r.rights[opcode] = 1'b0;
-        if (r.rights == 3'b000 && opcode != 2'd0)
-          r.rights[0] = ceiling[0];
-      end
-      KIND_OPCODE3:
-        r.opcode = 2'd3;
-      KIND_RANGE_LOW:
-        if (base != 0)
-          r.address = 48'(base - 64'($urandom_range(1, 4096)));
-        else
-          r.address = 48'(base + size - {48'b0, r.length} + 1);
-      KIND_RANGE_HIGH:
-        r.address = 48'(base + size - {48'b0, r.length} + 64'($urandom_range(1, 300)));
-      KIND_ZERO_LENGTH: begin
-        r.length = 16'h0;
-        if (ceiling[1]) begin
-          r.opcode    = 2'd1;
-          r.rights[1] = 1'b1;
-        end
-      end
-      default: ;
-    endcase
-
-    r.tag = compute_tag(state.round_keys, r);
-    if (kind == KIND_TAG)
-      r.tag = r.tag ^ (32'h1 << $urandom_range(31));
-    // random fields, but in the chosen domain, so that register writes the
-    // model does not follow never meet this traffic
-    if (kind == KIND_RANDOM) begin
-      r        = request_t'({$urandom, $urandom, $urandom, $urandom, $urandom, $urandom});
-      r.domain = 7'(domain);
-    end
-    return r;
+    return random_request(domain, u_score.latest(domain), kind);
   endfunction
 
   task automatic send_request(input int domain, input int kind);
@@ -622,6 +513,7 @@ module tve_tb;
              u_ring.max_response_cycles);
     $display("%s: %0d core cycles, latency %0d to %0d cycles", test, cycle, u_score.min_latency, u_score.max_latency);
     u_score.report_codes();
+    u_score.report_revocation();
     if (failures == 0 && u_score.failures == 0 && u_ring.failures == 0 && u_checks.failures == 0)
       $display("BENCH PASS");
     else begin
@@ -835,6 +727,17 @@ module tve_tb;
     wait_cycles(300);
     set_epoch(5, 12'h015, 3'b101);
     wait_cycles(500);
+
+    // One domain at full rate with verdict_ready high, so that a verdict of
+    // the bumped domain is first presented in every cycle around each write
+    // and the cycle from which release is blocked is seen exactly.
+    ready_percent   = 100;
+    traffic_domains = '{5};
+    for (int i = 0; i < 6; i++) begin
+      wait_cycles(250 + 3 * i);
+      set_epoch(5, 12'h016 + 12'(i), 3'b111);
+    end
+    wait_cycles(300);
   endtask
 
   // Random valid and ready
@@ -1405,13 +1308,17 @@ module tve_tb;
   endtask
 
   // Every slice ring carries the other domain at full rate, so key writes
-  // wait for idle memory cycles. The last sixteen round keys are equal and
-  // their commands are chained, each completed as soon as the one before is
+  // wait for idle memory cycles. Rounds 15 and 31 share one key and both sit
+  // in stage 15, the last that a skipped injection's hole reaches, and their
+  // commands are chained, each completed as soon as the one before is
   // answered, the commit and the command after it too. That command is a
-  // key write of the same domain, refused while the commit is pending, or an
-  // epoch write of the loaded domain.
+  // key write of round 0 with the shared key, which must be refused while the
+  // commit is pending and then leave round 0 as committed, or an epoch write
+  // of the loaded domain, which is never refused.
   task automatic commit_under_load(input int domain, input int other);
+    localparam int CHAINED_WRITES = 20;
     domain_state_t     state;
+    domain_state_t     probe_state;
     logic [0:31][31:0] round_keys;
     logic [31:0]       commands [$];
     logic [31:0]       tail;
@@ -1421,6 +1328,9 @@ module tve_tb;
     logic [31:0]       status_word;
     longint            sampled;
     longint            slowest;
+    longint            commit_answered;
+    longint            closed_by;
+    longint            longest_pending;
     int                pending_key;
     int                pending_epoch;
     int                refused;
@@ -1434,41 +1344,40 @@ module tve_tb;
     ready_percent          = 100;
     traffic_on             = 1'b1;
     wait_cycles(400);
-    pending_key    = 0;
-    pending_epoch  = 0;
-    refused        = 0;
-    slowest        = 0;
-    revoked_before = u_score.code_count[CODE_REVOKED];
-    epoch          = 12'h015;
+    pending_key     = 0;
+    pending_epoch   = 0;
+    refused         = 0;
+    slowest         = 0;
+    longest_pending = 0;
+    revoked_before  = u_score.code_count[CODE_REVOKED];
+    epoch           = 12'h015;
     for (int trial = 0; trial < 6; trial++) begin
-      round_keys = expand_key(random_key());
-      for (int round = 17; round < 32; round++)
-        round_keys[round] = round_keys[16];
+      round_keys     = expand_key(random_key());
+      round_keys[15] = round_keys[31];
       state            = u_score.latest(domain);
       state.committed  = 1'b1;
       state.round_keys = round_keys;
       u_score.change_start(domain, 1'b0, state);
-      for (int round = 0; round < 16; round++) begin
+      for (int round = 0; round < 31; round++) begin
+        if (round == 15)
+          continue;
         reg_write(REG_KEY_DATA, round_keys[round], STATUS_OK);
         reg_write(REG_KEY_CMD, {16'h0, 1'b0, 7'(domain), 3'b0, 5'(round)}, STATUS_OK);
         if (round == 0)
           u_score.change_open(domain);
       end
-      reg_write(REG_KEY_DATA, round_keys[16], STATUS_OK);
+      reg_write(REG_KEY_DATA, round_keys[31], STATUS_OK);
 
-      // rounds 30 down to 16, so that no idle cycle serves two writes, and
-      // round 31 at stage 15 last, ahead of the commit
       commands.delete();
-      for (int round = 30; round >= 16; round--)
-        commands.push_back({16'h0, 1'b0, 7'(domain), 3'b0, 5'(round)});
-      commands.push_back({16'h0, 1'b0, 7'(domain), 3'b0, 5'd31});
+      for (int i = 0; i < CHAINED_WRITES; i++)
+        commands.push_back({16'h0, 1'b0, 7'(domain), 3'b0, (i % 2 == 0) ? 5'd31 : 5'd15});
       commands.push_back({15'h0, 1'b1, 1'b0, 7'(domain), 8'h0});
       u_ring.start_access(1'b1, REG_KEY_CMD, commands[0]);
       for (int i = 0; i < commands.size(); i++) begin
         if (i + 1 < commands.size())
           u_ring.send_prefix(REG_KEY_CMD, commands[i + 1]);
         else if (trial % 2 == 0)
-          u_ring.send_prefix(REG_KEY_CMD, {16'h0, 1'b0, 7'(domain), 3'b0, 5'd16});
+          u_ring.send_prefix(REG_KEY_CMD, {16'h0, 1'b0, 7'(domain), 3'b0, 5'd0});
         else
           u_ring.send_prefix(REG_EPOCH, epoch_word(other, epoch + 12'h001, 3'b111));
         u_ring.wait_response(got, status, data);
@@ -1479,34 +1388,39 @@ module tve_tb;
         if (i + 1 < commands.size())
           u_ring.finish_write(commands[i + 1][15:0]);
       end
+      commit_answered = u_ring.response_cycle;
       u_score.change_end(domain, 1'b0);
 
       if (trial % 2 == 0) begin
-        // round 16 again, with KEY_DATA unchanged
-        u_ring.finish_write({1'b0, 7'(domain), 3'b0, 5'd16});
+        // round 0 with the shared key, which differs from round 0's own
+        probe_state                = u_score.latest(domain);
+        probe_state.round_keys[0]  = round_keys[31];
+        u_score.change_start(domain, 1'b0, probe_state);
+        u_ring.finish_write({1'b0, 7'(domain), 3'b0, 5'd0});
         u_ring.wait_response(got, status, data);
         reg_read(REG_STATUS, status_word);
         $display("rekey_load: trial %0d key write after the commit: status %0d, STATUS %08h", trial, status,
                  status_word);
         if (!got)
           fail("key write after the commit lost its response");
-        if (status_word[1]) begin
-          pending_key++;
-          if (status != STATUS_REFUSED || !status_word[16])
-            fail($sformatf("key write behind a pending commit: status %0d, STATUS %08h", status, status_word));
-        end
         if (status == STATUS_REFUSED) begin
           refused++;
+          pending_key++;
+          u_score.change_drop(domain);
           if (!status_word[16])
-            fail("refused key write did not set REFUSED");
+            fail($sformatf("refused key write left STATUS %08h without REFUSED", status_word));
         end
-        if (status != STATUS_OK && status != STATUS_REFUSED)
-          fail($sformatf("key write behind a commit: status %0d", status));
-        if (status == STATUS_OK) begin
-          if (!(status_word[0] && !status_word[1] && status_word[14:8] == 7'(domain)))
+        else if (status == STATUS_OK) begin
+          if (status_word[1])
+            fail($sformatf("key write accepted behind a pending commit: STATUS %08h", status_word));
+          if (!(status_word[0] && status_word[14:8] == 7'(domain)))
             fail($sformatf("accepted key write left STATUS %08h", status_word));
+          u_score.change_open(domain);
           reg_write(REG_KEY_CMD, {15'h0, 1'b1, 1'b0, 7'(domain), 8'h0}, STATUS_OK);
+          u_score.change_end(domain, 1'b0);
         end
+        else
+          fail($sformatf("key write behind a commit: status %0d", status));
       end
       else begin
         epoch = epoch + 12'h001;
@@ -1527,22 +1441,35 @@ module tve_tb;
         if (status_word[1])
           pending_epoch++;
       end
+
+      // The window closes within the polls. REFUSED stays set until cleared.
       do
         reg_read(REG_STATUS, status_word);
       while (status_word[1] || status_word[0]);
+      closed_by = u_ring.response_cycle - commit_answered;
+      if (closed_by > longest_pending)
+        longest_pending = closed_by;
+      if (trial % 2 == 0 && status == STATUS_REFUSED && !status_word[16])
+        fail($sformatf("REFUSED did not stay set: STATUS %08h", status_word));
       reg_write(REG_STATUS, 32'h0001_0000, STATUS_OK);
+      reg_check(REG_STATUS, 32'h0001_0000, 32'h0);
 
-      // the chained keys are in use
+      // The chained keys are in use, and a refused round 0 never landed. The
+      // domain's requests drain before the next window opens, since a parked
+      // or stale one would hold up release and empty the rings.
       passes = u_score.code_count[0];
       traffic_domains = '{other, domain};
       wait_cycles(600);
       traffic_domains = '{other};
       if (u_score.code_count[0] - passes < 300)
         fail($sformatf("only %0d passes with the chained keys", u_score.code_count[0] - passes));
+      wait_cycles(400);
     end
     $display("rekey_load: %0d key writes refused behind a commit, commit pending seen after %0d key writes and %0d epoch writes",
              refused, pending_key, pending_epoch);
     $display("rekey_load: slowest chained key command answered %0d ring cycles after its last beat", slowest);
+    $display("rekey_load: STATUS showed the window closed at most %0d ring cycles after the commit was answered",
+             longest_pending);
     if (u_score.code_count[CODE_REVOKED] == revoked_before)
       fail("the epoch writes killed no held request");
   endtask

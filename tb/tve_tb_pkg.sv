@@ -149,6 +149,121 @@ package tve_tb_pkg;
   endfunction
 
   // --------------------------------------------------------------------------
+  // Request generation
+  // --------------------------------------------------------------------------
+
+  localparam int KIND_PASS        = 0;
+  localparam int KIND_TAG         = 1;
+  localparam int KIND_EPOCH       = 2;
+  localparam int KIND_RIGHTS      = 3;
+  localparam int KIND_OPCODE      = 4;
+  localparam int KIND_OPCODE3     = 5;
+  localparam int KIND_RANGE_LOW   = 6;
+  localparam int KIND_RANGE_HIGH  = 7;
+  localparam int KIND_ZERO_LENGTH = 8;
+  localparam int KIND_RANDOM      = 9;
+
+  function automatic logic [2:0] granted_rights(input logic [2:0] ceiling, input logic [1:0] opcode);
+    logic [2:0] rights;
+    rights = 3'($urandom) & ceiling;
+    rights[opcode] = 1'b1;
+    return rights;
+  endfunction
+
+  function automatic request_t random_request(input int domain, input domain_state_t state, input int kind);
+    request_t    r;
+    logic [2:0]  ceiling;
+    logic [63:0] base;
+    logic [63:0] size;
+    logic [63:0] offset;
+    logic [1:0]  opcode;
+    int          choice;
+
+    ceiling = state.ceiling == 3'b000 ? 3'b001 : state.ceiling;
+
+    // granted opcode
+    do
+      opcode = 2'($urandom_range(2));
+    while (!ceiling[opcode]);
+
+    r.domain     = 7'(domain);
+    r.epoch      = state.epoch;
+    r.opcode     = opcode;
+    r.rights     = granted_rights(ceiling, opcode);
+    r.queue_pair = 16'($urandom);
+
+    // region and an access inside it
+    choice = $urandom_range(7);
+    if (choice == 0)
+      r.region_page = 36'hf_ffff_ffff - 36'($urandom_range(64));
+    else if (choice == 1)
+      r.region_page = 36'($urandom_range(16));
+    else
+      r.region_page = {4'($urandom), 32'($urandom)};
+    r.region_pages = $urandom_range(3) == 0 ? 20'($urandom_range(1, 3)) : 20'($urandom_range(1, 20'hfffff));
+    base = {16'b0, r.region_page, 12'b0};
+    size = {32'b0, r.region_pages, 12'b0};
+    if (base + size > 64'h1_0000_0000_0000)
+      size = 64'h1_0000_0000_0000 - base;
+    r.length = size < 64'h10000 ? 16'($urandom_range(1, int'(size) > 65535 ? 65535 : int'(size)))
+                                : 16'($urandom_range(1, 65535));
+    choice = $urandom_range(5);
+    if (choice == 0)
+      offset = 0;
+    else if (choice == 1)
+      offset = size - {48'b0, r.length};
+    else
+      offset = ({$urandom, $urandom}) % (size - {48'b0, r.length} + 1);
+    r.address = 48'(base + offset);
+
+    // deliberate faults
+    case (kind)
+      KIND_EPOCH:
+        r.epoch = state.epoch ^ 12'($urandom_range(1, 4095));
+      KIND_RIGHTS:
+        if (ceiling != 3'b111) begin
+          do
+            choice = $urandom_range(2);
+          while (ceiling[choice]);
+          r.rights[choice] = 1'b1;
+        end
+      KIND_OPCODE: begin
+        r.rights[opcode] = 1'b0;
+        if (r.rights == 3'b000 && opcode != 2'd0)
+          r.rights[0] = ceiling[0];
+      end
+      KIND_OPCODE3:
+        r.opcode = 2'd3;
+      KIND_RANGE_LOW:
+        if (base != 0)
+          r.address = 48'(base - 64'($urandom_range(1, 4096)));
+        else
+          r.address = 48'(base + size - {48'b0, r.length} + 1);
+      KIND_RANGE_HIGH:
+        r.address = 48'(base + size - {48'b0, r.length} + 64'($urandom_range(1, 300)));
+      KIND_ZERO_LENGTH: begin
+        r.length = 16'h0;
+        if (ceiling[1]) begin
+          r.opcode    = 2'd1;
+          r.rights[1] = 1'b1;
+        end
+      end
+      default: ;
+    endcase
+
+    r.tag = compute_tag(state.round_keys, r);
+    if (kind == KIND_TAG)
+      r.tag = r.tag ^ (32'h1 << $urandom_range(31));
+    // random fields, but in the chosen domain, so that register writes the
+    // model does not follow never meet this traffic
+    if (kind == KIND_RANDOM) begin
+      r        = request_t'({$urandom, $urandom, $urandom, $urandom, $urandom, $urandom});
+      r.domain = 7'(domain);
+    end
+    return r;
+  endfunction
+
+  // --------------------------------------------------------------------------
   // Verdict code
   // --------------------------------------------------------------------------
 
