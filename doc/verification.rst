@@ -210,9 +210,10 @@ The proof assumes the queue's bound of 32 tokens, which the RTL asserts in
 every bench run and which follows from the two replay credits of each slice
 and the 24 entries for parked requests. It passed in 15 seconds, and an origin
 table written one entry late was refuted at step 4
-(``build/h_bench/proof/origin_run``). A proof of the bound itself, by
-k-induction with the queue's tokens counted by their origin, did not finish in
-10 minutes, so the bound stays an assumption of this proof.
+(``build/h_bench/proof/origin_run``). A proof of the bound itself, with the
+queue's tokens counted by their origin, finished neither by k-induction in 10
+minutes nor by PDR in 25 minutes (11 of its 28 properties proved), so the
+bound stays an assumption of this proof.
 
 4 Unit tests
 ============
