@@ -295,4 +295,5 @@ include scripts/checks.mk
 include tools/equivalence.mk
 include scripts/xor.mk
 include eco/tree.mk
+include eco/eco.mk
 include ci.mk
