@@ -100,6 +100,14 @@ awk '
     || fail "scan_out left in the netlist copy"
 cp -r "$stages" in/stages || fail "synthesis stages not copied"
 
+# The stages name the slice but do not define it, and eqcheck reads no
+# stage that uses an undefined module, so each gets the black boxes' ports.
+if [ ${#boxes[@]} -gt 0 ]; then
+    for stage in in/stages/*.v; do
+        tail -n +2 in/ref.v.boxes >> "$stage" || fail "black boxes not added to $stage"
+    done
+fi
+
 # An unknown of the RTL (a read past the end of a six-entry store) lets
 # any value pass, once the reference's findings name one.
 golden_x=free
