@@ -128,3 +128,59 @@ $(foreach corner,SS FF,$(foreach mode,func shift,\
 a1-compare-test: $(SLICE_A1)/6_final.def
 	tests/cases/a1_compare_bad/run.sh $(SLICE) $(SLICE_A1)
 	tests/cases/spare_use_bad/run.sh
+
+# ----------------------------------------------------------------------------
+# Synthesis of the A1 RTL
+# ----------------------------------------------------------------------------
+# Each level's patched RTL is synthesized in the A1 tree by that tree's own
+# script and settings. The netlist is the reference that sign-off proves A1's
+# layout equal to, and no layout is built from it. The top reads the A1
+# slice's timing view, as A0's top reads A0's.
+.PHONY: a1-synth a1-synth-slice a1-synth-top
+
+a1-synth: a1-synth-slice a1-synth-top
+a1-synth-slice: $(SLICE_A1)/1_synth.v
+a1-synth-top: $(TOP_A1)/1_synth.v
+
+$(SLICE_A1)/1_synth.v: $(A1_DIR)/stamps/tree
+	cd $(A1_TREE) && $(call synthesize,tve_slice,$(abspath $(SLICE_A1)))
+
+$(TOP_A1)/1_synth.v: $(A1_DIR)/stamps/tree $(SLICE_A1)/views/tve_slice_SS.lib
+	cd $(A1_TREE) && $(call synthesize,tve_top,$(abspath $(TOP_A1)),$(abspath $(SLICE_A1)/views/tve_slice_SS.lib))
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# Sign-off runs at the A1 tree's root, so that design, bench, model and test
+# vectors are A1's. The tree's build folder links to each level that the
+# configurations read and keeps the runs' reports. A link to the whole build
+# folder would hold the tree itself. The lock is found beside the tree's
+# folder as beside the repository, and --record writes the repository's run
+# table.
+A1_LINKED := kit tve_slice tve_top tve_slice_a1 tve_top_a1
+SIGNOFF_A1_LOG := $(BUILD)/signoff_a1_verdicts.log
+
+.PHONY: a1-signoff-links signoff-a1
+
+a1-signoff-links: $(A1_DIR)/stamps/links
+
+$(A1_DIR)/stamps/links: $(A1_DIR)/stamps/tree
+	mkdir -p $(A1_TREE)/build/signoff
+	for name in $(A1_LINKED); do ln -sfn $(abspath $(BUILD))/$$name $(A1_TREE)/build/$$name; done
+	ln -sfn $(CURDIR)/runs $(A1_TREE)/runs
+	ln -sfn $(abspath $(CURDIR)/../shared) $(A1_DIR)/shared
+	touch $@
+
+# The slice's run comes first, because the top's levels check reads its
+# verdict.
+signoff-a1: memory-views a1-synth a1-slice a1-top a1-signoff-links
+	@rm -f $(SIGNOFF_A1_LOG)
+	@status=0; \
+	for level in tve_slice_a1 tve_top_a1; do \
+		(cd $(A1_TREE) && signoff run $(CURDIR)/signoff/$$level.toml -j 6 --record) \
+			> $(BUILD)/signoff_$$level.log 2>&1 || status=1; \
+		grep -E '^ *(FAIL|ERROR)' $(BUILD)/signoff_$$level.log; \
+		tail -1 $(BUILD)/signoff_$$level.log >> $(SIGNOFF_A1_LOG); \
+	done; \
+	cat $(SIGNOFF_A1_LOG); \
+	test $$status -eq 0 && test "$$(grep -c '^SIGNOFF PASS' $(SIGNOFF_A1_LOG))" -eq 2
