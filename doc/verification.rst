@@ -245,8 +245,12 @@ flow gate                      unconstrained endpoints, unmatched constraints, i
 scan shift                     a pattern through every chain of both levels' netlists      ``scan-shift``
 X check                        no control output unknown after reset, four-state           ``x-check``
 flat timing                    both levels' netlists and parasitics flat, SS and FF        ``flat-timing``
-clock report                   latency, skew, port-register spread, tree slew              ``clock-report``
+clock report                   latency, skew, port-register spread, tree slew at SS, TT    ``clock-report``
+                               and FF against 60 ps
 equivalence                    last netlist of each level against its RTL                  ``equivalence``
+layout XOR                     A0 against A1 on every GDS layer below V1                   ``layout-xor``
+spare use                      spare cells whose pins an A1 change moved, at most 30       ``a1-spares``
+A1 layout compare              cells, pins, supplies and unchanged nets of A1 against A0   ``a1-layout-check``
 =============================  ==========================================================  ================
 
 Their results on the final layouts are given in ``runs/R09_signoff.rst``.
