@@ -26,11 +26,12 @@ layers = ["V0", "M1"]
 # unchanged.
 except = ["a1_*",
           "_000372_", "_000373_", "_000374_", "_000375_", "_000376_",
-          "_000377_", "_000379_", "_000380_", "_000381_", "_000383_",
-          "_000384_", "_000386_", "_000387_", "_000435_", "_000491_",
-          "_000525_", "_016673_", "_016677_", "_017630_", "_018238_",
-          "_019413_", "_026032_", "_026052_", "_026053_", "_026860_",
-          "_027581_"]
+          "_000377_", "_000379_", "_000380_", "_000381_", "_000382_",
+          "_000383_", "_000384_", "_000385_", "_000386_", "_000387_",
+          "_000435_", "_000491_", "_000524_", "_000525_", "_016669_",
+          "_016673_", "_016677_", "_017630_", "_017631_", "_018238_",
+          "_019413_", "_019416_", "_026029_", "_026032_", "_026052_",
+          "_026053_", "_026860_", "_027581_"]
 reason = "A1 is a metal-only respin of A0 from spare cells, and its new V1 vias on the listed nets land on M1 pins without changing M1"
 
 # ----------------------------------------------------------------------------

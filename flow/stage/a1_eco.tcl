@@ -380,11 +380,12 @@ proc gate {name kind pins args} {
     if {![dict exists $spare_kinds $kind]} {
         error "a1: no spare kind $kind"
     }
-    set options [dict merge {-instance ""} $args]
+    set options [dict merge {-instance "" -anchor both} $args]
     if {$kind eq "flop" && [dict get $options -instance] eq ""} {
         error "a1: flop $name needs the -instance that A1's RTL names"
     }
-    dict set gates $name [dict create kind $kind pins $pins instance [dict get $options -instance]]
+    dict set gates $name [dict create kind $kind pins $pins instance [dict get $options -instance] \
+        anchor [dict get $options -anchor]]
 }
 
 # One pin of a register moves to a signal.
@@ -515,17 +516,32 @@ proc median {values} {
 # gates of the patch weigh three times as much as pins of A0, so that the
 # patch stays together and its long wires are the ones out to A0; a median
 # also keeps one far pin, such as a port, from pulling a gate away.
+# A gate given -anchor inputs is placed by its drivers alone, as the first
+# level of a tree or a repeater must be, one given -anchor loads by what it
+# drives alone, as a gate into a register's D must be on a timed path, and
+# one given the name of another gate beside that gate's spare.
 proc gate_anchor {name gate mapped {use_edge 1}} {
     global gates signals connects
     set points {}
     set edge {}
+    set anchor [expr {[dict exists $gate anchor] ? [dict get $gate anchor] : "both"}]
+    if {$anchor ni {both inputs loads}} {
+        if {![dict exists $gates $anchor]} {
+            error "a1: gate $name is anchored at $anchor, which is no gate"
+        }
+        if {![dict exists $mapped $anchor]} {
+            error "a1: gate $name waits for $anchor"
+        }
+        return [centre [dict get $mapped $anchor]]
+    }
+    set weight [expr {$anchor eq "both" ? 3 : 1}]
 
     # Drivers of the gate's inputs
     dict for {pin reference} [dict get $gate pins] {
-        if {$reference in {0 1}} continue
+        if {$reference in {0 1} || $anchor eq "loads"} continue
         set base [string trimleft $reference ~]
         if {[dict exists $mapped $base]} {
-            lappend points {*}[lrepeat 3 [centre [dict get $mapped $base]]]
+            lappend points {*}[lrepeat $weight [centre [dict get $mapped $base]]]
         } elseif {[dict exists $signals $base]} {
             set net [lindex [dict get $signals $base] 0]
             if {$net ne ""} {
@@ -543,14 +559,15 @@ proc gate_anchor {name gate mapped {use_edge 1}} {
 
     # Gates that read this one, and register pins that it takes over
     dict for {other gate_other} $gates {
-        if {![dict exists $mapped $other] || $other eq $name} continue
+        if {![dict exists $mapped $other] || $other eq $name || $anchor eq "inputs"} continue
         foreach reference [dict values [dict get $gate_other pins]] {
             if {[string trimleft $reference ~] eq $name} {
-                lappend points {*}[lrepeat 3 [centre [dict get $mapped $other]]]
+                lappend points {*}[lrepeat $weight [centre [dict get $mapped $other]]]
             }
         }
     }
     foreach move $connects {
+        if {$anchor eq "inputs"} break
         lassign $move register pin signal
         if {$signal eq $name} {
             lappend points [centre [find_register $register]]
