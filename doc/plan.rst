@@ -1013,6 +1013,15 @@ access start page bit 35 forced to 0        1      NOR2 with the QN of ``read_en
 total                                       20     12 NAND2, 7 NOR2, inverter
 ==========================================  =====  ================================================
 
+On the rebuilt A0 the mapping above missed setup by 94.4 ps at SS, because
+the tree joined length flops about 30 um apart and its last NOR2xp33 drove
+35 um to the register (run R14). The ECO therefore pairs the length bits by
+place, puts the first level beside the length flops, drives the far octet
+through a BUFx2 and forces the access start page with one AOI22 of the zero
+length, the write decode and the address bit. That set is 21 cells (12 NAND2,
+6 NOR2, an inverter, a BUFx2 and an AOI22), with the change's own path at
++62.2 ps and the slice at +5.6 ps of setup at SS (R14).
+
 A0 drives each of the two start-page registers through an inverter on the
 side-table bit's QN. Each of those inverters also drives three other loads
 (R09), so neither is left with an open output. The ECO cuts only the two

@@ -13,3 +13,4 @@ R09,tve_top,0de976b,whole signoff,25.8,0,11.6,0,0,162587,279239,27 checks pass; 
 R10,tve_top,b305139,place,23.1,0,n/a,n/a,n/a,162587,n/a,spare bands per region and 70 grid groups: farthest cell 16.8 um (was 31.3); spare gates protected before placement
 R11,tve_top,b10b5f1,global route,2.1,0,n/a,n/a,n/a,162587,n/a,key offer flags and per-slice key and epoch registers; was -27.7 to -30.9 at global route
 R12,both,4071206,final,13.4,0,n/a,0,n/a,162587,n/a,clock tree slew at SS: slice 57.1 ps top 53.9 ps against 60 (R09 92.4 and 95.4)
+R14,tve_slice_a1,768cd18,eco,5.6,0,10.0,n/a,n/a,25605,n/a,A1 slice ECO mapped by register place: own path -94.4 -> +62.2 ps
