@@ -185,11 +185,16 @@ proc stitch_chain {flops scan_in scan_out} {
     }
     set block [ord::get_db_block]
 
-    # A chain must not end on a synchroniser's first stage.
-    set last [lindex $flops end]
-    if {[string match *stage1* [$last getName]] && [llength $flops] > 1} {
-        set flops [linsert [lrange $flops 0 end-1] end-1 $last]
+    # A chain must not end on a synchroniser's first stage. The stages of a
+    # pointer sit side by side, so the last flop that is no first stage is
+    # moved to the end.
+    for {set index [expr {[llength $flops] - 1}]} {$index >= 0} {incr index -1} {
+        if {![string match *stage1* [[lindex $flops $index] getName]]} break
     }
+    if {$index < 0} {
+        error "scan: chain $scan_in to $scan_out holds only synchroniser first stages"
+    }
+    set flops [concat [lreplace $flops $index $index] [list [lindex $flops $index]]]
 
     set previous [port_net $scan_in]
     foreach flop $flops {
