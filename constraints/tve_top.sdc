@@ -63,11 +63,6 @@ set_timing_derate -late 1.10 -cell_delay $memories
 # ----------------------------------------------------------------------------
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 
-# The die drives each clock pin from a clock buffer. The ring clock's pin lies
-# on the keep-out's north edge, 96 um of wire from the first place a cell can
-# stand, which a BUFx2 could not drive within the tree's slew limit.
-set_driving_cell -lib_cell BUFx12_ASAP7_75t_L -pin Y [get_ports {core_clk ring_clk}]
-
 # Clock tree slew, at every corner, measured by the clock report
 set_max_transition 60 -clock_path [all_clocks]
 

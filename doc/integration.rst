@@ -73,10 +73,7 @@ specification.
 The top's registers are balanced to the slices' own insertion delay, so the
 core clock's insertion delay from the pin is about 450 ps at SS and 270 ps at
 FF (clock report of run R08), which the die's clock tree must allow for at the request and
-verdict ports. The die must drive each clock pin from a clock buffer at least
-as strong as BUFx12, which the top's constraints assume, because the ring
-clock's pin on the north edge lies 96 um of wire from the first cell that the
-keep-out allows. Both clocks must run during either reset. ``core_rst_n`` must be
+verdict ports. Both clocks must run during either reset. ``core_rst_n`` must be
 held low for at least 64 core cycles and ``ring_rst_n`` for at least 16 ring
 cycles. A reset of one domain alone is allowed, with the effects given in
 ``doc/plan.rst``, section 8.
