@@ -46,3 +46,8 @@ The clock report ends ``CLOCKS PASS`` on both levels, and fails a copy of the
 slice with its memory buffers set back to BUFx4 (92.6 ps at SS). The top's
 detailed route read -11.0 ps before its ECO stage and +13.4 ps after it.
 Sign-off timing of these layouts is in the whole runs that follow.
+
+The BUFx12 driver of the clock pins was taken out again after run R13, whose
+sign-off sdc check failed it against the specification's BUFx2 port driver.
+The ring clock's root input then returns to about 91 ps at SS, which stands
+in ``signoff/pending``.

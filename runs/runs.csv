@@ -14,3 +14,5 @@ R10,tve_top,b305139,place,23.1,0,n/a,n/a,n/a,162587,n/a,spare bands per region a
 R11,tve_top,b10b5f1,global route,2.1,0,n/a,n/a,n/a,162587,n/a,key offer flags and per-slice key and epoch registers; was -27.7 to -30.9 at global route
 R12,both,4071206,final,13.4,0,n/a,0,n/a,162587,n/a,clock tree slew at SS: slice 57.1 ps top 53.9 ps against 60 (R09 92.4 and 95.4)
 R14,tve_slice_a1,768cd18,eco,5.6,0,10.0,n/a,n/a,25605,n/a,A1 slice ECO mapped by register place: own path -94.4 -> +62.2 ps
+R13,tve_slice,b24e562,make signoff,17.1,0,10.5,0,0,25605,56954,SIGNOFF PASS tve_slice from a new clone with an empty build folder
+R13,tve_top,b24e562,make signoff,23.0,0,11.5,0,n/a,162587,54988,whole run killed for want of memory; partial run failed crossings (chain end) and sdc (clock pin driver)

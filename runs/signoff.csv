@@ -1,18 +1,19 @@
 name,figure,value
 tve_slice,bench_latency_cycles,148
+tve_slice,bench_revocation_worst_cycles,3
 tve_slice,bench_tokens_per_kcycle,1000
-tve_slice,cell_area_um2,10511.7
+tve_slice,cell_area_um2,10519.6
 tve_slice,core_area_um2,25604.8
 tve_slice,die_area_um2,25604.8
 tve_slice,excepted_endpoints,0
 tve_slice,exceptions,2
-tve_slice,hold_slack_ns,0.008697
+tve_slice,hold_slack_ns,0.010522
 tve_slice,period_ns,0.68
-tve_slice,power_mw,65.4972
-tve_slice,setup_slack_ns,0.01903
+tve_slice,power_mw,65.5893
+tve_slice,setup_slack_ns,0.017087
 tve_slice,synth_cells,56954
 tve_slice,timed_endpoints,64634
-tve_slice,wire_length_um,375570
+tve_slice,wire_length_um,369806
 tve_top,bench_latency_cycles,148
 tve_top,bench_tokens_per_kcycle,1000
 tve_top,cell_area_um2,10511.8
