@@ -28,15 +28,15 @@ decode beside the opcode flops and forces the access start page with one
 AOI22 (commit 768cd18). Equivalence of the ECO's outputs with their reference
 held over all 524,288 input patterns.
 
-============================  ==========  ==========
-A1 slice                      before      after
-============================  ==========  ==========
-SS func setup (TNS)           -94.4 (-156.1)  +5.6 (0)
-ECO path setup, SS func       -94.4       +62.2
-SS shift setup                +9,225.6    +9,325.6
-FF func / shift hold          +10.1 / +8.5  +10.0 / +8.6
-spare cells used              20          21
-============================  ==========  ==========
+============================  ================  ================
+A1 slice                      before            after
+============================  ================  ================
+SS func setup (TNS)           -94.4 (-156.1)    +5.6 (0)
+ECO path setup, SS func       -94.4             +62.2
+SS shift setup                +9,225.6          +9,325.6
+FF func / shift hold          +10.1 / +8.5      +10.0 / +8.6
+spare cells used              20                21
+============================  ================  ================
 
 Sign-off's equiv, frozen and slack checks passed on the new A1 slice
 (``--only``, so no verdict). The worst A1 slice path is now an A0 adder path
