@@ -1156,7 +1156,10 @@ with bit 1 was presented only in cycles that end before t0 or first in a
 cycle that starts 3 or more core cycles after it, and accepts either value
 otherwise.
 
-Two runs are added, each of which fails on A0 and passes on A1. They are
+Sign-off takes at most 12 bench runs, so in A1's bench reset_ring is
+followed by reset_both and random_start by registers in one entry each, after
+a core reset between them. Two runs are added, each of which fails on A0 and
+passes on A1. They are
 listed below. The zero_write run sends its requests in groups of four, back
 to back on an idle engine, so that round-robin dispatch gives one to each
 slice.
