@@ -237,40 +237,61 @@ $(TOP)/views/tve_top_%.lib: $(TOP)/stamps/views
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
-HANDOFF := $(BUILD)/handoff
-HANDOFF_FILES := \
-	$(HANDOFF)/tve_slice.gds $(HANDOFF)/tve_slice.lef $(HANDOFF)/tve_slice_SS.lib \
-	$(HANDOFF)/tve_slice_TT.lib $(HANDOFF)/tve_slice_FF.lib $(HANDOFF)/tve_slice.v \
-	$(HANDOFF)/tve_slice.spef $(HANDOFF)/tve_slice.sdc \
-	$(HANDOFF)/tve_top.gds $(HANDOFF)/tve_top.v $(HANDOFF)/tve_top.spef $(HANDOFF)/tve_top.sdc \
-	$(HANDOFF)/tve_top.lef $(HANDOFF)/tve_top_SS.lib $(HANDOFF)/tve_top_TT.lib $(HANDOFF)/tve_top_FF.lib
+# Each stepping's views go to a folder of their own, with a manifest that
+# is written only when every view is there and reads as its kind.
+HANDOFF       := $(BUILD)/handoff
+HANDOFF_VIEWS := .gds .lef _SS.lib _TT.lib _FF.lib .v .spef _func.sdc _shift.sdc
+handoff_files = $(foreach level,tve_slice tve_top,$(addprefix $(HANDOFF)/$(1)/$(level),$(HANDOFF_VIEWS)))
 
-handoff: $(HANDOFF_FILES)
+.PHONY: handoff-a0 handoff-a1 spare-map-test
 
-$(HANDOFF)/%.gds: $(BUILD)/%/6_final.gds
-	@mkdir -p $(@D)
-	cp $< $@
-$(HANDOFF)/%.v: $(BUILD)/%/6_final.v
-	@mkdir -p $(@D)
-	cp $< $@
-$(HANDOFF)/%.spef: $(BUILD)/%/6_final.spef
-	@mkdir -p $(@D)
-	cp $< $@
-$(HANDOFF)/%.sdc: constraints/%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
-$(HANDOFF)/tve_slice.lef: $(SLICE)/views/tve_slice.lef
-	@mkdir -p $(@D)
-	cp $< $@
-$(HANDOFF)/tve_slice_%.lib: $(SLICE)/views/tve_slice_%.lib
-	@mkdir -p $(@D)
-	cp $< $@
-$(HANDOFF)/tve_top.lef: $(TOP)/views/tve_top.lef
-	@mkdir -p $(@D)
-	cp $< $@
-$(HANDOFF)/tve_top_%.lib: $(TOP)/views/tve_top_%.lib
-	@mkdir -p $(@D)
-	cp $< $@
+handoff: handoff-a0 handoff-a1
+handoff-a0: $(HANDOFF)/a0/MANIFEST.txt
+handoff-a1: $(HANDOFF)/a1/MANIFEST.txt
+
+$(HANDOFF)/a0/MANIFEST.txt: $(call handoff_files,a0) scripts/handoff_manifest.py
+	python3 scripts/handoff_manifest.py --target handoff-a0 --out $@ $(call handoff_files,a0)
+$(HANDOFF)/a1/MANIFEST.txt: $(call handoff_files,a1) scripts/handoff_manifest.py
+	python3 scripts/handoff_manifest.py --target handoff-a1 --out $@ $(call handoff_files,a1)
+
+# Layout, netlist, parasitics and views are copied from the level's build
+# folder. The SDC of each mode is the level's constraints resolved on its
+# routed netlist, so that it reads without the mode variable or the port
+# budget procedures. The top's reads the slice views of its own stepping.
+# $(call handoff_copy,TARGET,SOURCE)
+define handoff_copy
+$(1): $(2)
+	@mkdir -p $$(@D)
+	cp $$< $$@
+endef
+
+# $(call handoff_sdc,STEPPING,LEVEL,MODE,LAYOUT_DIR,SLICE_VIEWS)
+define handoff_sdc
+$(HANDOFF)/$(1)/$(2)_$(3).sdc: $(4)/6_final.v $(4)/6_final.spef constraints/$(2).sdc \
+	flow/stage/handoff_sdc.tcl $(if $(5),$(foreach corner,SS TT FF,$(5)/tve_slice_$(corner).lib))
+	@mkdir -p $$(@D) $(HANDOFF)/logs
+	BLOCK=$(2) SIGNOFF_MODE=$(3) LAYOUT_DIR=$(4) OUT=$$@ RULE=handoff-$(1) PLATFORM_DIR=$(PLATFORM_DIR) \
+		$(if $(5),BLOCK_VIEWS=$(5)) $$(STA) -no_splash -exit flow/stage/handoff_sdc.tcl \
+		> $(HANDOFF)/logs/$(1)_$(2)_$(3).log 2>&1 \
+		|| { rm -f $$@; tail -5 $(HANDOFF)/logs/$(1)_$(2)_$(3).log; exit 1; }
+endef
+
+# $(call handoff_level,STEPPING,LEVEL,LAYOUT_DIR,SLICE_VIEWS)
+handoff_level = \
+	$(eval $(call handoff_copy,$(HANDOFF)/$(1)/$(2).gds,$(3)/6_final.gds)) \
+	$(eval $(call handoff_copy,$(HANDOFF)/$(1)/$(2).v,$(3)/6_final.v)) \
+	$(eval $(call handoff_copy,$(HANDOFF)/$(1)/$(2).spef,$(3)/6_final.spef)) \
+	$(eval $(call handoff_copy,$(HANDOFF)/$(1)/$(2).lef,$(3)/views/$(2).lef)) \
+	$(foreach corner,SS TT FF,$(eval $(call handoff_copy,$(HANDOFF)/$(1)/$(2)_$(corner).lib,$(3)/views/$(2)_$(corner).lib))) \
+	$(foreach mode,func shift,$(eval $(call handoff_sdc,$(1),$(2),$(mode),$(3),$(4))))
+
+$(call handoff_level,a0,tve_slice,$(SLICE),)
+$(call handoff_level,a0,tve_top,$(TOP),$(SLICE)/views)
+
+# The map's and the manifest's own tests on small faulty inputs
+spare-map-test:
+	tests/cases/spare_map_bad/run.sh
+	tests/cases/handoff_manifest_bad/run.sh
 
 # ----------------------------------------------------------------------------
 # Layout pictures

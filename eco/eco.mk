@@ -8,7 +8,7 @@ A1_CHECK := $(BUILD)/a1_check
 A1_STAGE := flow/stage/a1_eco.tcl flow/stage/a1_route.tcl flow/stage/a1_final.tcl
 STA      ?= sta
 
-.PHONY: a1 a1-slice a1-top a1-views-slice a1-check a1-timing a1-layout-check a1-spares a1-compare-test
+.PHONY: a1 a1-slice a1-top a1-views-slice a1-views-top a1-check a1-timing a1-layout-check a1-spares a1-compare-test
 
 a1: a1-slice a1-top a1-check
 
@@ -68,6 +68,50 @@ $(TOP_A1)/6_final.def $(TOP_A1)/6_final.v $(TOP_A1)/6_final.spef: $(TOP_A1)/6_fi
 # Four copies of the A1 slice's own layout go into the top's.
 $(TOP_A1)/6_final.gds: $(TOP_A1)/6_final.def $(SLICE_A1)/6_final.gds $(SLICE_A1)/views/tve_slice.lef
 	$(call stream,tve_top,$(TOP_A1),$(KIT_LEFS) $(SLICE_A1)/views/tve_slice.lef,$(KIT_GDS) $(SLICE_A1)/6_final.gds)
+
+# Views for chip integration, made as A0's are, with the A1 slice's timing
+a1-views-top: $(TOP_A1)/views/tve_top.lef $(TOP_A1)/views/tve_top_SS.lib \
+	$(TOP_A1)/views/tve_top_TT.lib $(TOP_A1)/views/tve_top_FF.lib
+
+$(TOP_A1)/views/tve_top.sdc: constraints/tve_top.sdc
+	@mkdir -p $(@D)
+	grep -v set_driving_cell $< > $@
+$(TOP_A1)/views/tve_top.lef: $(TOP_A1)/6_final.odb
+	$(call layout,tve_top,flow/stage/views.tcl,$(TOP_A1)/logs/7_views_LEF.log,BUILD_DIR=$(TOP_A1) VIEW=LEF)
+$(TOP_A1)/views/tve_top_%.lib: $(TOP_A1)/6_final.odb $(TOP_A1)/views/tve_top.sdc $(SLICE_A1)/views/tve_slice_%.lib
+	$(call layout,tve_top,flow/stage/views.tcl,$(TOP_A1)/logs/7_views_$*.log,BUILD_DIR=$(TOP_A1) BLOCK_VIEWS=$(SLICE_A1)/views VIEW=$*)
+
+# ----------------------------------------------------------------------------
+# Hand-off views and spare-cell map
+# ----------------------------------------------------------------------------
+$(call handoff_level,a1,tve_slice,$(SLICE_A1),)
+$(call handoff_level,a1,tve_top,$(TOP_A1),$(SLICE_A1)/views)
+
+# doc/spares/ holds one row per spare cell of each level, with its A1 use as
+# the ECO log gives it. spare-map-check regenerates the map from the layouts
+# and fails where it differs from the committed files.
+.PHONY: spare-map spare-map-check
+
+SPARE_COMMIT = $(shell git rev-parse --short=12 HEAD)$(if $(shell git status --porcelain -- rtl constraints flow tools eco),-modified)
+SPARE_LEFS   := $(filter %_1x_220121a.lef,$(KIT_LEFS))
+SPARE_INPUTS := $(SLICE)/6_final.def $(SLICE_A1)/6_final.def $(TOP)/6_final.def $(TOP_A1)/6_final.def \
+	scripts/spare_map.py
+
+# $(call spare_map,LEVEL,A0_DIR,A1_DIR,CHANGE[,--check])
+spare_map = python3 scripts/spare_map.py --level $(1) --a0-def $(2)/6_final.def --a1-def $(3)/6_final.def \
+	--eco-log $(3)/logs/6_1_patch.log --change $(4) $(addprefix --lef ,$(SPARE_LEFS)) \
+	--commit $(SPARE_COMMIT) --out doc/spares/$(1).csv $(5)
+
+spare-map: $(SPARE_INPUTS)
+	@mkdir -p doc/spares
+	$(call spare_map,tve_slice,$(SLICE),$(SLICE_A1),zero_write)
+	$(call spare_map,tve_top,$(TOP),$(TOP_A1),stale_seen)
+
+spare-map-check: $(SPARE_INPUTS)
+	@status=0; \
+	$(call spare_map,tve_slice,$(SLICE),$(SLICE_A1),zero_write,--check) || status=1; \
+	$(call spare_map,tve_top,$(TOP),$(TOP_A1),stale_seen,--check) || status=1; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Checks

@@ -11,6 +11,11 @@ foreach script [lsort [glob $flow_dir/common/*.tcl]] {
     source $script
 }
 source $flow_dir/$block_name/setup.tcl
+# The slice's views of the stepping at hand, for the top
+if {[info exists ::env(BLOCK_VIEWS)]} {
+    set block_lefs [list $::env(BLOCK_VIEWS)/tve_slice.lef]
+    set block_libs [list $::env(BLOCK_VIEWS)/tve_slice_CORNER.lib]
+}
 file mkdir $build_dir/views
 
 # The views come from the routed database with extracted wires, so that the

@@ -1,0 +1,145 @@
+#!/usr/bin/env python3
+# ============================================================================
+# handoff_manifest.py  Size and checksum of every hand-off view
+# ============================================================================
+# usage: handoff_manifest.py --target NAME --out MANIFEST.txt FILE...
+
+import argparse
+import gzip
+import hashlib
+import os
+import sys
+
+GDS_HEADER = b"\x00\x06\x00\x02"
+
+
+# ----------------------------------------------------------------------------
+# Contents by kind
+# ----------------------------------------------------------------------------
+def head(path, size=1 << 16):
+    with open(path, "rb") as handle:
+        data = handle.read(size)
+    if data[:2] == b"\x1f\x8b":
+        with gzip.open(path, "rb") as handle:
+            data = handle.read(size)
+    return data
+
+
+def tail(path, size=1 << 16):
+    with open(path, "rb") as handle:
+        handle.seek(0, os.SEEK_END)
+        handle.seek(max(0, handle.tell() - size))
+        return handle.read()
+
+
+def contains(path, needle):
+    with open(path, encoding="latin-1") as handle:
+        return any(needle in line for line in handle)
+
+
+def kind_fault(path, block):
+    """What a file lacks for its kind, or None"""
+    name = os.path.basename(path)
+    start = head(path)
+    if name.endswith(".gds"):
+        if not start.startswith(GDS_HEADER):
+            return "no GDSII header record"
+        # The stream may be padded with zeros after its ENDLIB record.
+        if not tail(path, 4096).rstrip(b"\x00").endswith(b"\x00\x04\x04"):
+            return "no ENDLIB record at its end, so it is cut short"
+        return None
+    text = start.decode("latin-1")
+    end = tail(path).decode("latin-1").rstrip()
+    if name.endswith(".lef"):
+        if f"MACRO {block}" not in text:
+            return f"no MACRO {block}"
+        if not end.endswith("END LIBRARY"):
+            return "no END LIBRARY at its end, so it is cut short"
+    elif name.endswith(".lib"):
+        if "library (" not in text:
+            return "no library group"
+        if not contains(path, f'cell ("{block}")'):
+            return f"no cell {block}"
+        if not end.endswith("}"):
+            return "its last group is not closed, so it is cut short"
+    elif name.endswith(".v"):
+        if not contains(path, f"module {block} "):
+            return f"no module {block}"
+        if not end.endswith("endmodule"):
+            return "no endmodule at its end, so it is cut short"
+    elif name.endswith(".spef"):
+        if not text.startswith("*SPEF"):
+            return "no *SPEF header"
+        if f'*DESIGN "{block}"' not in text:
+            return f"no *DESIGN {block}"
+        if not end.endswith("*END"):
+            return "no *END at its end, so it is cut short"
+    elif name.endswith(".sdc"):
+        if "create_clock" not in text:
+            return "no create_clock"
+        if "SIGNOFF_MODE" in text or "at_mean_arrival" in text:
+            return "still reads the mode variable or the budget procedures"
+    else:
+        return "a kind this script does not know"
+    return None
+
+
+def block_of(path):
+    name = os.path.basename(path)
+    for block in ("tve_slice", "tve_top"):
+        if name.startswith(block):
+            return block
+    return None
+
+
+# ----------------------------------------------------------------------------
+# Manifest
+# ----------------------------------------------------------------------------
+def main():
+    parser = argparse.ArgumentParser(description="Check the hand-off views and list them with size and sha256.")
+    parser.add_argument("--target", required=True, help="make target, for the manifest's first line")
+    parser.add_argument("--out", required=True, help="manifest to write")
+    parser.add_argument("files", nargs="+", help="every view that the hand-off must hold")
+    args = parser.parse_args()
+
+    faults = []
+    rows = []
+    for path in args.files:
+        if not os.path.isfile(path):
+            faults.append(f"{path}: missing")
+            continue
+        size = os.path.getsize(path)
+        if size == 0:
+            faults.append(f"{path}: empty")
+            continue
+        block = block_of(path)
+        fault = kind_fault(path, block) if block else "names no level"
+        if fault:
+            faults.append(f"{path}: {fault}")
+            continue
+        digest = hashlib.sha256()
+        with open(path, "rb") as handle:
+            for chunk in iter(lambda: handle.read(1 << 20), b""):
+                digest.update(chunk)
+        rows.append((os.path.relpath(path, os.path.dirname(os.path.abspath(args.out))), size, digest.hexdigest()))
+
+    if faults:
+        for fault in faults:
+            print(f"HANDOFF FAIL {fault}")
+        if os.path.exists(args.out):
+            os.remove(args.out)
+        return 1
+
+    width = max(len(row[0]) for row in rows)
+    with open(args.out + ".next", "w") as handle:
+        handle.write(f"# Generated by scripts/handoff_manifest.py (make {args.target})\n")
+        handle.write(f"# {'file':<{width - 2}} {'bytes':>12}  sha256\n")
+        for name, size, digest in rows:
+            handle.write(f"{name:<{width}} {size:>12}  {digest}\n")
+    os.replace(args.out + ".next", args.out)
+    print(f"HANDOFF PASS {len(rows)} views listed in {args.out}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
