@@ -253,9 +253,188 @@ spare use                      spare cells whose pins an A1 change moved, at mos
 A1 layout compare              cells, pins, supplies and unchanged nets of A1 against A0   ``a1-layout-check``
 =============================  ==========================================================  ================
 
-Their results on the final layouts are given in ``runs/R09_signoff.rst``.
+The results of the A0 checks on the last whole run are given in
+``runs/R13_make_signoff.rst``, section 2, and those of the A1 checks in
+section 6 below.
 
-6 Known weaknesses
+6 Stepping A1
+=============
+
+Stepping A1 is verified on its own sources, which ``make a1-tree`` builds in
+``build/a1/tree`` by applying the patches of ``eco/`` to a copy of the
+committed tree. Two patches change the RTL (``a1_zero_write.patch`` and
+``a1_stale_seen.patch``), one the testbench (``a1_bench.patch``) and one the
+reference model's tests (``a1_model.patch``). The checks below judge A1's RTL,
+the netlists resynthesized from it and the layouts that the ECO makes from
+A0's. Their results are given in section 6.7.
+
+6.1 Testbench
+-------------
+
+The bench patch adds the option ``+stepping=a0`` or ``+stepping=a1``, with A1
+the default. For A1 the bench's model sets code bit 4 for a zero-length write,
+the bench reads the A1 tag vectors (``tests/cases/tag_vectors_a1.hex``), and
+the scoreboard judges STATUS bit 17 on every STATUS read and clear by the rule
+of the interface specification, section 11.2. It takes the window of each
+access from the ring edge t0 that samples its last beat, and accepts either
+value only where that rule leaves the outcome open. Plain register checks of
+STATUS mask bit 17, so the scoreboard alone judges it. With ``+stepping=a0``
+the same bench expects A0's codes and bit 17 at 0. In the errors run, the A0
+check that bit 17 stays 0 becomes a STATUS read that the scoreboard judges.
+
+Two runs are added, whose stimulus is given in the specification, section
+14.5. Each fails on A0's RTL and passes on A1's, with the failure on A0 listed
+below.
+
+==========  ======================================================  ======================================
+Run         What it checks                                          Failure on A0
+==========  ======================================================  ======================================
+zero_write  every case of the interface specification, section      an in-range zero-length write gets
+            11.1, other opcodes at length 0, and writes of each     0x00 where 0x10 is expected
+            single-bit length and of 0xFFFF, 56 groups of four
+            requests, so that each slice sees every case
+stale_seen  STALE_SEEN after reset, after a stale-epoch verdict,    bit 17 reads 0 after the stale-epoch
+            after each write of the clear table, during a held      verdict
+            verdict, around t0 for a read and a clear, after
+            0x20 and 0x40 verdicts only, and after each reset
+==========  ======================================================  ======================================
+
+Sign-off takes at most twelve bench runs (``signoff help function``, section
+design), and A0's bench already has twelve. A1's bench therefore runs two
+pairs of A0's runs in one entry each, with the option ``+then=TEST``. The
+second test of an entry starts once the engine has drained, from a core reset
+and with the bench's settings and watchdog as at the start of a run, so it
+sees what it would see alone, apart from starting after a core reset pulse
+instead of at power-up. random_start leads its pair, because its random state
+exists only at the start of the simulation. A1's entries are listed below.
+
+===============================================  ================================
+Entry                                            Against A0's bench
+===============================================  ================================
+workload, latency, rekey, revoke                 as in A0, seeds 1 to 4
+backpressure, errors, reset_core                 as in A0, seeds 5, 6 and 8
+``+test=reset_ring +then=reset_both +seed=9``    two A0 runs in one entry
+``+test=random_start +then=registers +seed=11``  two A0 runs in one entry
+``+test=rekey_load +seed=12``                    as in A0
+``+test=zero_write +seed=13``                    new
+``+test=stale_seen +seed=14``                    new
+===============================================  ================================
+
+The workload and latency runs still print ``FIGURE tokens_per_kcycle`` and
+``FIGURE latency_cycles``, which must meet A0's goals of 1000 and at most 160
+cycles.
+
+6.2 Model and unit tests
+------------------------
+
+The model patch adds tests of the zero-length table and of STALE_SEEN to the
+reference model's tests. The model sets the bit when a verdict is accepted,
+not when it is first presented, so its claim is limited to end states, as the
+specification, section 14.5, gives it. ``make a1-unit`` runs the unit tests of
+the changed verdict unit and register block and the control block's own test
+on the A1 tree. These are the RTL authors' own tests and are not part of
+sign-off.
+
+6.3 Equivalence and frozen layout
+---------------------------------
+
+A1 signs off with ``signoff/tve_slice_a1.toml`` and ``signoff/tve_top_a1.toml``,
+which include the same locked limits as A0 and run at the A1 tree's root
+(``make signoff-a1``), so that design, bench, model and test vectors are A1's.
+Sign-off's equiv check proves each A1 layout's netlist equal to the netlist
+that ``make a1-synth`` resynthesizes from the patched RTL, and its rtl check
+compares it with the patched Verilog. The patches keep every register name of
+A0's layout, so the proofs pair each register with the cell of the same name.
+
+Each configuration has a ``[frozen]`` table that compares A1's layout with
+A0's final DEF. It keeps ports, placement, the base layers, pins, pin order,
+outline and clock tree, and the wires and vias on V0 and M1. The ECO's own
+nets (``a1_*``) and the A0 nets on whose M1 pins the ECO lands new V1 vias are
+excepted by name with a written reason, and the layout XOR shows that
+M1 itself is unchanged.
+
+6.4 Layout XOR below V1
+-----------------------
+
+``scripts/layout_xor.py`` compares the GDS of A0 and A1 at each level on every
+layer below V1 (``make layout-xor``). The layers come from the kit's KLayout
+technology. V1 and every layer joined above it are left out by GDS layer
+number, and every other layer, with all its datatypes, is compared, implant
+and marker layers included. A layer that the kit does not name is compared
+too and reported. The script exits 0 when no layer differs, 1 on a
+difference and 2 when it cannot run.
+
+Its test, ``tests/cases/layout_xor_bad`` (``make layout-xor-test``), makes
+copies of a routed level at test time. The level itself and a copy with a
+square added on M3 must pass, a copy with one logic cell moved by one site
+must fail on the fin layer, the matched and the flat XOR must give the same
+counts, and five inputs that stop the check must exit 2. The cases are listed
+in ``tests/cases/layout_xor_bad/notes.rst``.
+
+6.5 Spare cells used
+--------------------
+
+``scripts/spare_use.py`` reads A0's and A1's final netlists of a level and
+counts the spare cells whose pins moved to another net, or whose output net
+gained pins (``make a1-spares``). It fails when a change uses more than 30,
+when any cell is added, removed or resized, and when no spare is used at all.
+Other cells with a pin moved are listed. Its test,
+``tests/cases/spare_use_bad/run.sh``, expects four spare gates to pass at the
+limit of 30 and fail at a limit of 3, a resized logic cell to fail and two
+equal netlists to fail.
+
+``scripts/a1_compare.py`` compares A0's and A1's DEF of each level
+(``make a1-layout-check``). Cells, fill, pins, supplies and every net that the
+ECO's list does not name must be as in A0, and the slice's abstract must be
+unchanged. Its test, ``tests/cases/a1_compare_bad``, makes three copies of
+A1's slice DEF, with one cell moved, one net wired to another pin and one net
+left unrouted, and each must fail. ``make a1-compare-test`` runs both tests.
+
+6.6 Timing
+----------
+
+``make a1-timing`` times A0 and A1 of both levels at SS and FF in both modes,
+on each level's netlist and extracted parasitics, the top with its stepping's
+slice views. For each run it prints the worst setup and hold slack, the total
+negative slack and the worst slack through the ECO's nets (``a1_*``). It
+reports figures and does not fail on negative slack, so the judgement is
+sign-off's slack check.
+
+6.7 Results and open items
+--------------------------
+
+The only recorded A1 run is R14 (``runs/R14_a1_slice_eco_timing.rst``), in
+which the slice's ECO was mapped again by where its registers sit. Its
+figures are below. The slice's figure for the ECO's own path is at SS in
+the func mode, and the top's is as R14 gives it.
+
+==================================  ===========  ===================
+Figure                              A1 slice     A1 top
+==================================  ===========  ===================
+setup at SS, func (TNS)             +5.6 ps (0)  not given
+setup of the ECO's own path         +62.2 ps     +44.9 ps
+setup at SS, shift                  +9,325.6 ps  not given
+hold at FF, func / shift            +10.0 /      not given
+                                    +8.6 ps
+spare cells used, limit 30          21           22
+==================================  ===========  ===================
+
+In R14 the ECO's outputs were equal to their reference over all 524,288 input
+patterns, and sign-off's equiv, frozen and slack checks passed on the new A1
+slice. That run used ``--only``, so it gave no verdict. The A1 top was not
+changed in R14.
+
+No whole A1 sign-off (``make signoff-a1``) has been recorded, and A1 is not
+signed off. The following have no recorded result yet: the A1 bench at both
+levels (including the failure of zero_write and stale_seen on A0, which was
+seen when the bench patch was added), coverage, mutants and gate simulation of
+A1, the A1 top's equivalence and frozen checks, the layout XOR of A0 against
+A1 and its test, the layout compare and its test, and the unit tests of
+``make a1-unit``. The scan shift simulation through A1's netlists has no make target
+of its own (``scripts/scan_shift.sh`` takes the netlists with ``--slice`` and
+``--top``) and has no recorded run.
+
+7 Known weaknesses
 ==================
 
 The refusal of a key write behind a pending commit (design review DR-15) is
