@@ -20,3 +20,12 @@ equivalence-slice:
 equivalence-top:
 	THREADS=$(EQCHECK_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
 		tools/eqcheck.sh tve_top $(call last_netlist,tve_top) $(BUILD)/checks/eq_tve_top
+
+# A1's netlists against A1's RTL, with the A1 tree's own copy of the script
+.PHONY: equivalence-a1
+
+equivalence-a1:
+	@status=0; cd $(A1_TREE) && for level in tve_slice tve_top; do \
+		THREADS=$(EQCHECK_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) tools/eqcheck.sh $$level \
+			$(abspath $(A1_LEVELS))/$$level/6_final.v $(abspath $(A1_LEVELS))/checks/eq_$$level || status=1; \
+	done; exit $$status
