@@ -73,33 +73,75 @@ ci-equivalence:
 	$(MAKE) equivalence
 
 # ----------------------------------------------------------------------------
-# Every level from a clean build, then the whole sign-off and own checks
+# Both steppings from a clean build, then the whole sign-off and own checks
 # ----------------------------------------------------------------------------
-# The levels' runs go one after the other, since the top's reads the slice's
-# verdict, and the own checks run beside them on the same layouts.
-SIGNOFF_LOG := $(BUILD)/signoff_verdicts.log
+# Each stepping's levels are signed off one after the other, since a top's
+# run reads its slice's verdict. A0 and A1 run side by side, and the own
+# checks beside them on the same layouts. SIGNOFF_FLAGS takes --release for
+# the release run.
+SIGNOFF_FLAGS ?= --record
+SIGNOFF_JOBS  ?= 6
+SIGNOFF_LOG   := $(BUILD)/signoff_verdicts.log
+A1_LEVELS     := $(A1_DIR)/levels
 
 signoff:
 	find $(BUILD)/ -mindepth 1 -maxdepth 1 -exec rm -rf {} +
-	$(MAKE) memory-views handoff THREADS=$(THREADS)
-	$(MAKE) -j 2 signoff-levels own-checks THREADS=$(THREADS)
-	@cat $(SIGNOFF_LOG)
-	@test "$$(grep -c '^SIGNOFF PASS' $(SIGNOFF_LOG))" -eq 2
+	$(MAKE) -j 2 memory-views handoff a1-synth a1-signoff-links THREADS=$(THREADS)
+	$(MAKE) -k -j 3 signoff-levels signoff-levels-a1 own-checks-all THREADS=$(THREADS); \
+		status=$$?; cat $(SIGNOFF_LOG).a0 $(SIGNOFF_LOG).a1 > $(SIGNOFF_LOG); cat $(SIGNOFF_LOG); \
+		test $$status -eq 0 && test "$$(grep -c '^SIGNOFF PASS' $(SIGNOFF_LOG))" -eq 4
 
-.PHONY: signoff-levels own-checks
+.PHONY: signoff-levels signoff-levels-a1 own-checks own-checks-a1 own-checks-all
 
 signoff-levels:
-	@rm -f $(SIGNOFF_LOG)
+	@rm -f $(SIGNOFF_LOG).a0
 	status=0; \
 	for level in tve_slice tve_top; do \
-		signoff run signoff/$$level.toml -j 6 --record > $(BUILD)/signoff_$$level.log 2>&1 || status=1; \
+		signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff_$$level.log 2>&1 || status=1; \
 		grep -E '^ *(FAIL|ERROR)' $(BUILD)/signoff_$$level.log; \
-		tail -1 $(BUILD)/signoff_$$level.log >> $(SIGNOFF_LOG); \
+		tail -1 $(BUILD)/signoff_$$level.log >> $(SIGNOFF_LOG).a0; \
 	done; \
 	exit $$status
 
+# A1's configurations name their paths from the A1 tree.
+signoff-levels-a1: a1-signoff-links
+	@rm -f $(SIGNOFF_LOG).a1
+	status=0; \
+	for level in tve_slice_a1 tve_top_a1; do \
+		(cd $(A1_TREE) && signoff run $(CURDIR)/signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)) \
+			> $(BUILD)/signoff_$$level.log 2>&1 || status=1; \
+		grep -E '^ *(FAIL|ERROR)' $(BUILD)/signoff_$$level.log; \
+		tail -1 $(BUILD)/signoff_$$level.log >> $(SIGNOFF_LOG).a1; \
+	done; \
+	exit $$status
+
+own-checks-all: own-checks own-checks-a1
+
 own-checks:
-	$(MAKE) checks flow-gate clock-report CHECK_THREADS=3 GATE_THREADS=2
+	$(MAKE) -k checks flow-gate clock-report CHECK_THREADS=3 GATE_THREADS=2
 	scripts/check_floorplan.sh tve_slice $(BUILD)/tve_slice/3_place.def flow/tve_slice/setup.tcl
 	scripts/check_floorplan.sh tve_top $(BUILD)/tve_top/3_place.def flow/tve_top/setup.tcl \
 		--lef $(BUILD)/tve_slice/views/tve_slice.lef
+
+# A1's own checks run the A1 tree's scripts on a folder that holds A1's
+# levels under their own names. A1 keeps A0's placement (sign-off's frozen
+# check), so the floorplan check and the flow gate of A0 stand for it.
+own-checks-a1: a1-tree a1
+	rm -rf $(A1_LEVELS) && mkdir -p $(A1_LEVELS)
+	ln -s $(abspath $(SLICE_A1)) $(A1_LEVELS)/tve_slice
+	ln -s $(abspath $(TOP_A1)) $(A1_LEVELS)/tve_top
+	ln -s $(abspath $(BUILD)/kit) $(A1_LEVELS)/kit
+	$(MAKE) -k a1-own-scripts equivalence-a1 spare-map-check
+
+.PHONY: a1-own-scripts
+a1-own-scripts:
+	@status=0; cd $(A1_TREE) && export BUILD=$(abspath $(A1_LEVELS)) PLATFORM_DIR=$(PLATFORM_DIR) \
+		SIM_THREADS=3 THREADS=3 CLOCK_JOBS=3; \
+	for level in tve_slice tve_top; do \
+		scripts/scan_shift.sh $$level || status=1; \
+		scripts/x_check.sh $$level || status=1; \
+		scripts/x_check.sh $$level --netlist || status=1; \
+	done; \
+	scripts/flat_timing.sh || status=1; \
+	scripts/clock_report.sh || status=1; \
+	exit $$status

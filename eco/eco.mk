@@ -202,7 +202,6 @@ $(TOP_A1)/1_synth.v: $(A1_DIR)/stamps/tree $(SLICE_A1)/views/tve_slice_SS.lib
 # folder as beside the repository, and --record writes the repository's run
 # table.
 A1_LINKED := kit tve_slice tve_top tve_slice_a1 tve_top_a1
-SIGNOFF_A1_LOG := $(BUILD)/signoff_a1_verdicts.log
 
 .PHONY: a1-signoff-links signoff-a1
 
@@ -212,19 +211,12 @@ $(A1_DIR)/stamps/links: $(A1_DIR)/stamps/tree
 	mkdir -p $(A1_TREE)/build/signoff
 	for name in $(A1_LINKED); do ln -sfn $(abspath $(BUILD))/$$name $(A1_TREE)/build/$$name; done
 	ln -sfn $(CURDIR)/runs $(A1_TREE)/runs
-	ln -sfn $(abspath $(CURDIR)/../shared) $(A1_DIR)/shared
+	@for entry in $(abspath $(CURDIR)/..)/*; do \
+		[ "$$entry" = "$(CURDIR)" ] || ln -sfn "$$entry" $(A1_DIR)/; \
+	done
 	touch $@
 
-# The slice's run comes first, because the top's levels check reads its
-# verdict.
+# The levels' runs are those of make signoff (ci.mk).
 signoff-a1: memory-views a1-synth a1-slice a1-top a1-signoff-links
-	@rm -f $(SIGNOFF_A1_LOG)
-	@status=0; \
-	for level in tve_slice_a1 tve_top_a1; do \
-		(cd $(A1_TREE) && signoff run $(CURDIR)/signoff/$$level.toml -j 6 --record) \
-			> $(BUILD)/signoff_$$level.log 2>&1 || status=1; \
-		grep -E '^ *(FAIL|ERROR)' $(BUILD)/signoff_$$level.log; \
-		tail -1 $(BUILD)/signoff_$$level.log >> $(SIGNOFF_A1_LOG); \
-	done; \
-	cat $(SIGNOFF_A1_LOG); \
-	test $$status -eq 0 && test "$$(grep -c '^SIGNOFF PASS' $(SIGNOFF_A1_LOG))" -eq 2
+	$(MAKE) signoff-levels-a1; status=$$?; cat $(SIGNOFF_LOG).a1; \
+		test $$status -eq 0 && test "$$(grep -c '^SIGNOFF PASS' $(SIGNOFF_LOG).a1)" -eq 2

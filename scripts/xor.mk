@@ -16,11 +16,11 @@ A1_TOP_GDS   ?= $(BUILD)/tve_top_a1/6_final.gds
 # ----------------------------------------------------------------------------
 layout-xor: layout-xor-slice layout-xor-top
 
-layout-xor-slice:
+layout-xor-slice: $(BUILD)/tve_slice/6_final.gds $(A1_SLICE_GDS)
 	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON_EXE) scripts/layout_xor.py --threads $(XOR_THREADS) \
 		$(BUILD)/tve_slice/6_final.gds $(A1_SLICE_GDS) tve_slice $(XOR_OUT)/tve_slice
 
-layout-xor-top:
+layout-xor-top: $(BUILD)/tve_top/6_final.gds $(A1_TOP_GDS)
 	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON_EXE) scripts/layout_xor.py --threads $(XOR_THREADS) \
 		$(BUILD)/tve_top/6_final.gds $(A1_TOP_GDS) tve_top $(XOR_OUT)/tve_top
 
