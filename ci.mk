@@ -26,6 +26,7 @@ ci: ci-model ci-function-slice ci-function-top ci-layout
 ci-model:
 	python3 -m pytest -q model
 	python3 tests/cases/gen_cases.py --check
+	$(MAKE) spare-map-test
 
 # ----------------------------------------------------------------------------
 # Lock, design description, bench, coverage and mutants at each level
