@@ -212,8 +212,8 @@ $(A1_DIR)/stamps/links: $(A1_DIR)/stamps/tree
 	for name in $(A1_LINKED); do ln -sfn $(abspath $(BUILD))/$$name $(A1_TREE)/build/$$name; done
 	ln -sfn $(CURDIR)/runs $(A1_TREE)/runs
 	@for entry in $(abspath $(CURDIR)/..)/*; do \
-		[ "$$entry" = "$(CURDIR)" ] || ln -sfn "$$entry" $(A1_DIR)/; \
-	done
+		[ -d "$$entry/lock" ] && ln -sfn "$$entry" $(A1_DIR)/; \
+	done; true
 	touch $@
 
 # The levels' runs are those of make signoff (ci.mk).
