@@ -76,10 +76,10 @@ ci-equivalence:
 # ----------------------------------------------------------------------------
 # Both steppings from a clean build, then the whole sign-off and own checks
 # ----------------------------------------------------------------------------
-# Each stepping's levels are signed off one after the other, since a top's
-# run reads its slice's verdict. A0 and A1 run side by side, and the own
-# checks beside them on the same layouts. SIGNOFF_FLAGS takes --release for
-# the release run.
+# A top's run reads its slice's verdict, so both slices go first, side by
+# side with the own checks. A top's run holds over 20 GB, and two at once
+# ran the machine out of memory, so the tops go one after the other, A0
+# first. SIGNOFF_FLAGS takes --release for the release run.
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_JOBS  ?= 6
 SIGNOFF_LOG   := $(BUILD)/signoff_verdicts.log
@@ -88,33 +88,37 @@ A1_LEVELS     := $(A1_DIR)/levels
 signoff:
 	find $(BUILD)/ -mindepth 1 -maxdepth 1 -exec rm -rf {} +
 	$(MAKE) -j 2 memory-views handoff a1-synth a1-signoff-links THREADS=$(THREADS)
-	$(MAKE) -k -j 3 signoff-levels signoff-levels-a1 own-checks-all THREADS=$(THREADS); \
-		status=$$?; cat $(SIGNOFF_LOG).a0 $(SIGNOFF_LOG).a1 > $(SIGNOFF_LOG); cat $(SIGNOFF_LOG); \
-		test $$status -eq 0 && test "$$(grep -c '^SIGNOFF PASS' $(SIGNOFF_LOG))" -eq 4
+	$(MAKE) -k -j 3 signoff-tve_slice signoff-tve_slice_a1 own-checks-all THREADS=$(THREADS); \
+		first=$$?; $(MAKE) -k signoff-tve_top signoff-tve_top_a1; second=$$?; \
+		cat $(foreach level,tve_slice tve_slice_a1 tve_top tve_top_a1,$(BUILD)/verdict_$(level).txt) \
+			> $(SIGNOFF_LOG); cat $(SIGNOFF_LOG); \
+		test $$first -eq 0 && test $$second -eq 0 && test "$$(grep -c '^SIGNOFF PASS' $(SIGNOFF_LOG))" -eq 4
 
-.PHONY: signoff-levels signoff-levels-a1 own-checks own-checks-a1 own-checks-all
+.PHONY: signoff-levels signoff-levels-a1 own-checks own-checks-a1 own-checks-all \
+	signoff-tve_slice signoff-tve_top signoff-tve_slice_a1 signoff-tve_top_a1
 
+# One level's run, its failures printed and its verdict kept. A1's
+# configurations name their paths from the A1 tree.
+signoff-tve_slice signoff-tve_top:
+	@rm -f $(BUILD)/verdict_$(@:signoff-%=%).txt
+	signoff run signoff/$(@:signoff-%=%).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
+		> $(BUILD)/signoff_$(@:signoff-%=%).log 2>&1; status=$$?; \
+		grep -E '^ *(FAIL|ERROR)' $(BUILD)/signoff_$(@:signoff-%=%).log; \
+		tail -1 $(BUILD)/signoff_$(@:signoff-%=%).log > $(BUILD)/verdict_$(@:signoff-%=%).txt; exit $$status
+
+signoff-tve_slice_a1 signoff-tve_top_a1: a1-signoff-links
+	@rm -f $(BUILD)/verdict_$(@:signoff-%=%).txt
+	(cd $(A1_TREE) && signoff run $(CURDIR)/signoff/$(@:signoff-%=%).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)) \
+		> $(BUILD)/signoff_$(@:signoff-%=%).log 2>&1; status=$$?; \
+		grep -E '^ *(FAIL|ERROR)' $(BUILD)/signoff_$(@:signoff-%=%).log; \
+		tail -1 $(BUILD)/signoff_$(@:signoff-%=%).log > $(BUILD)/verdict_$(@:signoff-%=%).txt; exit $$status
+
+# Each stepping alone, slice then top
 signoff-levels:
-	@rm -f $(SIGNOFF_LOG).a0
-	status=0; \
-	for level in tve_slice tve_top; do \
-		signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff_$$level.log 2>&1 || status=1; \
-		grep -E '^ *(FAIL|ERROR)' $(BUILD)/signoff_$$level.log; \
-		tail -1 $(BUILD)/signoff_$$level.log >> $(SIGNOFF_LOG).a0; \
-	done; \
-	exit $$status
+	$(MAKE) -k signoff-tve_slice signoff-tve_top
 
-# A1's configurations name their paths from the A1 tree.
-signoff-levels-a1: a1-signoff-links
-	@rm -f $(SIGNOFF_LOG).a1
-	status=0; \
-	for level in tve_slice_a1 tve_top_a1; do \
-		(cd $(A1_TREE) && signoff run $(CURDIR)/signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)) \
-			> $(BUILD)/signoff_$$level.log 2>&1 || status=1; \
-		grep -E '^ *(FAIL|ERROR)' $(BUILD)/signoff_$$level.log; \
-		tail -1 $(BUILD)/signoff_$$level.log >> $(SIGNOFF_LOG).a1; \
-	done; \
-	exit $$status
+signoff-levels-a1:
+	$(MAKE) -k signoff-tve_slice_a1 signoff-tve_top_a1
 
 own-checks-all: own-checks own-checks-a1
 

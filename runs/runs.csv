@@ -17,3 +17,4 @@ R14,tve_slice_a1,768cd18,eco,5.6,0,10.0,n/a,n/a,25605,n/a,A1 slice ECO mapped by
 R13,tve_slice,b24e562,make signoff,17.1,0,10.5,0,0,25605,56954,SIGNOFF PASS tve_slice from a new clone with an empty build folder
 R13,tve_top,b24e562,make signoff,23.0,0,11.5,0,n/a,162587,54988,whole run killed for want of memory; partial run failed crossings (chain end) and sdc (clock pin driver)
 R15,tve_top,e7d4bd3,final,20.7,0,5.8,n/a,n/a,162587,65313,ring clock pin set apart with a spacing rule: root input 90.1 -> 77.5 ps at SS; not adopted
+R16,tve_top_a1,e7d4bd3,eco,-306.7,n/a,n/a,n/a,n/a,162587,n/a,sticky bit set gate at the port with four spare inverters: slew 454 -> 272 ps but set path -306.7 ps at SS; not adopted
