@@ -113,6 +113,23 @@ signoff-tve_slice_a1 signoff-tve_top_a1: a1-signoff-links
 		grep -E '^ *(FAIL|ERROR)' $(BUILD)/signoff_$(@:signoff-%=%).log; \
 		tail -1 $(BUILD)/signoff_$(@:signoff-%=%).log > $(BUILD)/verdict_$(@:signoff-%=%).txt; exit $$status
 
+# The release runs, each with its own folder so that a top's levels check
+# still reads its slice's recorded run. Sign-off compares a release's
+# figures with the record, so make signoff goes first.
+RELEASE_LEVELS ?= tve_slice tve_slice_a1 tve_top tve_top_a1
+
+.PHONY: release
+release:
+	@status=0; for level in $(RELEASE_LEVELS); do \
+		case $$level in \
+			*_a1) (cd $(A1_TREE) && signoff run $(CURDIR)/signoff/$$level.toml --release -j $(SIGNOFF_JOBS) \
+				--out $(abspath $(BUILD))/release/$$level) > $(BUILD)/release_$$level.log 2>&1 || status=1 ;; \
+			*) signoff run signoff/$$level.toml --release -j $(SIGNOFF_JOBS) --out $(BUILD)/release/$$level \
+				> $(BUILD)/release_$$level.log 2>&1 || status=1 ;; \
+		esac; \
+		tail -1 $(BUILD)/release_$$level.log; \
+	done; exit $$status
+
 # Each stepping alone, slice then top
 signoff-levels:
 	$(MAKE) -k signoff-tve_slice signoff-tve_top
