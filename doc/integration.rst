@@ -278,8 +278,10 @@ Target                 Result
 ``make spare-map``     ``doc/spares/tve_slice.csv`` and ``doc/spares/tve_top.csv``
 ``make a1-tree``       A1's sources, the committed tree with the patches of ``eco/``
                        applied, in ``build/a1/tree``
-``make signoff``       A0 from an empty build folder, then sign-off of both levels
-``make signoff-a1``    sign-off of both A1 levels
+``make signoff``       both steppings from an empty build folder, then sign-off of
+                       all four levels and the own checks
+``make release``       the release run of each level, after ``make signoff``
+``make signoff-a1``    sign-off of both A1 levels on the current build
 =====================  ==============================================================
 
 Each stepping's folder holds the files below, those named NAME once for
