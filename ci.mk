@@ -77,9 +77,10 @@ ci-equivalence:
 # Both steppings from a clean build, then the whole sign-off and own checks
 # ----------------------------------------------------------------------------
 # A top's run reads its slice's verdict, so both slices go first, side by
-# side with the own checks. A top's run holds over 20 GB, and two at once
-# ran the machine out of memory, so the tops go one after the other, A0
-# first. SIGNOFF_FLAGS takes --release for the release run.
+# side. A top's run holds over 20 GB, so the tops go one after the other, A0
+# first with the own checks beside it. Two tops at once, and two slices
+# beside the own checks, each ran the machine out of memory (run R17).
+# SIGNOFF_FLAGS takes the flags of every level's run.
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_JOBS  ?= 6
 SIGNOFF_LOG   := $(BUILD)/signoff_verdicts.log
@@ -88,11 +89,12 @@ A1_LEVELS     := $(A1_DIR)/levels
 signoff:
 	find $(BUILD)/ -mindepth 1 -maxdepth 1 -exec rm -rf {} +
 	$(MAKE) -j 2 memory-views handoff a1-synth a1-signoff-links THREADS=$(THREADS)
-	$(MAKE) -k -j 3 signoff-tve_slice signoff-tve_slice_a1 own-checks-all THREADS=$(THREADS); \
-		first=$$?; $(MAKE) -k signoff-tve_top signoff-tve_top_a1; second=$$?; \
+	$(MAKE) -k -j 2 signoff-tve_slice signoff-tve_slice_a1; first=$$?; \
+		$(MAKE) -k -j 2 signoff-tve_top own-checks-all THREADS=$(THREADS) CHECK_THREADS=2; second=$$?; \
+		$(MAKE) -k signoff-tve_top_a1; third=$$?; \
 		cat $(foreach level,tve_slice tve_slice_a1 tve_top tve_top_a1,$(BUILD)/verdict_$(level).txt) \
 			> $(SIGNOFF_LOG); cat $(SIGNOFF_LOG); \
-		test $$first -eq 0 && test $$second -eq 0 && test "$$(grep -c '^SIGNOFF PASS' $(SIGNOFF_LOG))" -eq 4
+		test $$first$$second$$third = 000 && test "$$(grep -c '^SIGNOFF PASS' $(SIGNOFF_LOG))" -eq 4
 
 .PHONY: signoff-levels signoff-levels-a1 own-checks own-checks-a1 own-checks-all \
 	signoff-tve_slice signoff-tve_top signoff-tve_slice_a1 signoff-tve_top_a1
@@ -140,7 +142,7 @@ signoff-levels-a1:
 own-checks-all: own-checks own-checks-a1
 
 own-checks:
-	$(MAKE) -k checks flow-gate clock-report CHECK_THREADS=3 GATE_THREADS=2
+	$(MAKE) -k checks flow-gate clock-report CHECK_THREADS=$(CHECK_THREADS) GATE_THREADS=2
 	scripts/check_floorplan.sh tve_slice $(BUILD)/tve_slice/3_place.def flow/tve_slice/setup.tcl
 	scripts/check_floorplan.sh tve_top $(BUILD)/tve_top/3_place.def flow/tve_top/setup.tcl \
 		--lef $(BUILD)/tve_slice/views/tve_slice.lef
@@ -158,7 +160,7 @@ own-checks-a1: a1-tree a1
 .PHONY: a1-own-scripts
 a1-own-scripts:
 	@status=0; cd $(A1_TREE) && export BUILD=$(abspath $(A1_LEVELS)) PLATFORM_DIR=$(PLATFORM_DIR) \
-		SIM_THREADS=3 THREADS=3 CLOCK_JOBS=3; \
+		SIM_THREADS=$(CHECK_THREADS) THREADS=$(CHECK_THREADS) CLOCK_JOBS=$(CHECK_THREADS); \
 	for level in tve_slice tve_top; do \
 		scripts/scan_shift.sh $$level || status=1; \
 		scripts/x_check.sh $$level || status=1; \
