@@ -141,11 +141,17 @@ signoff-levels-a1:
 
 own-checks-all: own-checks own-checks-a1
 
+# Every check runs, whichever fails.
 own-checks:
-	$(MAKE) -k checks flow-gate clock-report CHECK_THREADS=$(CHECK_THREADS) GATE_THREADS=2
-	scripts/check_floorplan.sh tve_slice $(BUILD)/tve_slice/3_place.def flow/tve_slice/setup.tcl
+	$(MAKE) -k checks flow-gate clock-report floorplan-checks CHECK_THREADS=$(CHECK_THREADS) GATE_THREADS=2
+
+.PHONY: floorplan-checks
+floorplan-checks:
+	@status=0; \
+	scripts/check_floorplan.sh tve_slice $(BUILD)/tve_slice/3_place.def flow/tve_slice/setup.tcl || status=1; \
 	scripts/check_floorplan.sh tve_top $(BUILD)/tve_top/3_place.def flow/tve_top/setup.tcl \
-		--lef $(BUILD)/tve_slice/views/tve_slice.lef
+		--lef $(BUILD)/tve_slice/views/tve_slice.lef || status=1; \
+	exit $$status
 
 # A1's own checks run the A1 tree's scripts on a folder that holds A1's
 # levels under their own names. A1 keeps A0's placement (sign-off's frozen
