@@ -403,36 +403,38 @@ sign-off's slack check.
 6.7 Results and open items
 --------------------------
 
-The only recorded A1 run is R14 (``runs/R14_a1_slice_eco_timing.rst``), in
-which the slice's ECO was mapped again by where its registers sit. Its
-figures are below. The slice's figure for the ECO's own path is at SS in
-the func mode, and the top's is as R14 gives it.
+Run R17 (``runs/R17_make_signoff.rst``) built both steppings from a new
+clone at commit 4140882 and ran the checks below on A1. The timing figures
+are the project's own timer runs (``make a1-timing``), worst slack over the
+level and, in the last column, through the ECO's nets.
 
-==================================  ===========  ===================
-Figure                              A1 slice     A1 top
-==================================  ===========  ===================
-setup at SS, func (TNS)             +5.6 ps (0)  not given
-setup of the ECO's own path         +62.2 ps     +44.9 ps
-setup at SS, shift                  +9,325.6 ps  not given
-hold at FF, func / shift            +10.0 /      not given
-                                    +8.6 ps
-spare cells used, limit 30          21           22
-==================================  ===========  ===================
+==================================  ==================  ==================
+Figure                              A1 slice            A1 top
+==================================  ==================  ==================
+setup at SS, func (TNS)             +5.6 ps (0)         +7.3 ps (0)
+setup of the ECO's own path, SS     +62.2 ps            +54.8 ps
+setup at SS, shift                  +9,325.6 ps         +70.6 ps
+hold at FF, func / shift            +10.0 / +8.6 ps     +12.3 / +12.3 ps
+spare cells used, limit 30          21                  22
+layout XOR below V1                 empty               empty
+A1 layout compare                   pass                pass
+scan shift, X check, equivalence    pass                pass
+flat timing, SS setup / FF hold     +5.6 / +8.9 ps      (whole block)
+==================================  ==================  ==================
 
-In R14 the ECO's outputs were equal to their reference over all 524,288 input
-patterns, and sign-off's equiv, frozen and slack checks passed on the new A1
-slice. That run used ``--only``, so it gave no verdict. The A1 top was not
-changed in R14.
-
-No whole A1 sign-off (``make signoff-a1``) has been recorded, and A1 is not
-signed off. The following have no recorded result yet: the A1 bench at both
-levels (including the failure of zero_write and stale_seen on A0, which was
-seen when the bench patch was added), coverage, mutants and gate simulation of
-A1, the A1 top's equivalence and frozen checks, the layout XOR of A0 against
-A1 and its test, the layout compare and its test, and the unit tests of
-``make a1-unit``. The scan shift simulation through A1's netlists has no make target
-of its own (``scripts/scan_shift.sh`` takes the netlists with ``--slice`` and
-``--top``) and has no recorded run.
+The A1 slice ended in ``SIGNOFF PASS tve_slice_a1: 29 passed``, in R17's
+rerun of its command after the kernel had killed the first for want of
+memory. Its frozen check found no change outside the listed nets, its equiv
+check proved all 15,769 registers and 51 outputs equal to A1's resynthesized
+netlist, and its bench, coverage (100% of lines and branches), mutants (100%
+and 95%) and gate simulation passed with the A1 bench and model. The A1 top has had no whole sign-off run. Its timing and
+electrical checks were run on the same layout in run R16, where electrical
+failed on the two inputs of the sticky bit's set gate (0.45 ns of slew
+against 0.32 ns) and the other checks of that run passed, and the item
+stands in ``signoff/pending``. The A1 bench's figures are 1000 verdicts per
+1000 cycles and 148 cycles of uncontended latency (the A1 slice's bench in R17). The unit
+tests of ``make a1-unit`` and the tests of the XOR and the layout compare
+were not run in R17.
 
 7 Known weaknesses
 ==================

@@ -18,3 +18,6 @@ R13,tve_slice,b24e562,make signoff,17.1,0,10.5,0,0,25605,56954,SIGNOFF PASS tve_
 R13,tve_top,b24e562,make signoff,23.0,0,11.5,0,n/a,162587,54988,whole run killed for want of memory; partial run failed crossings (chain end) and sdc (clock pin driver)
 R15,tve_top,e7d4bd3,final,20.7,0,5.8,n/a,n/a,162587,65313,ring clock pin set apart with a spacing rule: root input 90.1 -> 77.5 ps at SS; not adopted
 R16,tve_top_a1,e7d4bd3,eco,-306.7,n/a,n/a,n/a,n/a,162587,n/a,sticky bit set gate at the port with four spare inverters: slew 454 -> 272 ps but set path -306.7 ps at SS; not adopted
+R17,tve_slice,4140882,make signoff,17.1,0,10.5,0,0,25605,56954,SIGNOFF PASS tve_slice from a new clone with both steppings
+R17,tve_slice_a1,4140882,make signoff,12.5,0,10.1,0,0,25605,56886,SIGNOFF PASS tve_slice_a1 (run again by hand after the kernel killed the first for want of memory)
+R17,tve_top,4140882,make signoff,4.4,0,11.6,0,0,162587,54988,SIGNOFF PASS tve_top (run again by hand, alone, after the kernel killed the first for want of memory)
