@@ -519,12 +519,17 @@ proc median {values} {
 # A gate given -anchor inputs is placed by its drivers alone, as the first
 # level of a tree or a repeater must be, one given -anchor loads by what it
 # drives alone, as a gate into a register's D must be on a timed path, and
-# one given the name of another gate beside that gate's spare.
+# one given the name of another gate beside that gate's spare, and one
+# given a point {x y} in microns at that point, as a repeater on a long net.
 proc gate_anchor {name gate mapped {use_edge 1}} {
     global gates signals connects
     set points {}
     set edge {}
     set anchor [expr {[dict exists $gate anchor] ? [dict get $gate anchor] : "both"}]
+    if {[llength $anchor] == 2 && [string is double -strict [lindex $anchor 0]] \
+            && [string is double -strict [lindex $anchor 1]]} {
+        return $anchor
+    }
     if {$anchor ni {both inputs loads}} {
         if {![dict exists $gates $anchor]} {
             error "a1: gate $name is anchored at $anchor, which is no gate"
@@ -798,6 +803,27 @@ foreach net [dict values $changed] {
 set out [open $build_dir/6_1_patch_nets.txt w]
 foreach name [lsort [dict keys $changed]] {
     puts $out $name
+}
+close $out
+
+# Signals that the level names in upper_signals are routed on M6-M7
+# (a1_route.tcl).
+set out [open $build_dir/6_1_upper_nets.txt w]
+if {[info exists upper_signals]} {
+    foreach name $upper_signals {
+        if {[dict exists $signals $name]} {
+            set net [lindex [dict get $signals $name] 0]
+        } elseif {[dict exists $gates $name]} {
+            set net [$block findNet a1_$name]
+        } else {
+            error "a1: upper-layer signal $name is neither a signal nor a gate"
+        }
+        if {![dict exists $changed [$net getName]]} {
+            error "a1: signal $name is on [$net getName], which the patch leaves alone"
+        }
+        puts $out [$net getName]
+        note [format "route   %-18s %-10s on M6-M7" $name [$net getName]]
+    }
 }
 close $out
 note "patch   [dict size $gates] spare cells used, [dict size $changed] nets to route"

@@ -69,6 +69,25 @@ puts "a1: $held nets held with $shapes shapes, [dict size $changed] nets to rout
 # ----------------------------------------------------------------------------
 set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
 set_routing_adjustments
+
+# Long nets that the patch names go on M6-M7, whose resistance per micron
+# is about 60% of M4's. A wider rule does not hold on this kit: the router
+# keeps the least width wherever the cuts under a wide wire would have to be
+# as wide as the metal.
+set upper {}
+set in [open $build_dir/6_1_upper_nets.txt]
+foreach name [split [string trim [read $in]] \n] {
+    if {$name eq ""} continue
+    if {[$block findNet $name] eq "NULL" || ![dict exists $changed $name]} {
+        error "a1: upper-layer net $name is not among the nets to route"
+    }
+    lappend upper $name
+}
+close $in
+if {[llength $upper]} {
+    set_net_routing -layers M6-M7 $upper
+    puts "a1: [llength $upper] nets asked on M6-M7: $upper"
+}
 global_route -verbose
 detailed_route -output_drc $build_dir/reports/6_2_route_drc.rpt \
     -bottom_routing_layer M2 -top_routing_layer $top_routing_layer -verbose 1

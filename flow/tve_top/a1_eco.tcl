@@ -145,7 +145,29 @@ for {set pair 0} {$pair < $pairs} {incr pair} {
 # Sticky bit: next = ~reset & (set | stale) & (set | ~clear), so that the
 # clear, the latest input, passes one gate
 gate stale_seen flop {D stale_seen_next} -instance $stale_flop
-gate stale_set_n nand {A verdict_valid B stale_code}
+# The set gate's two inputs come from the verdict port's BUFx3 buffers at
+# the east edge, about 225 um of wire from the flop. As one wire on M4 each
+# reached 0.45 ns of slew at the gate against Liberty's 0.32 (run R16), and
+# on M6-M7 still 0.33 to 0.35 ns in the flow's extraction. Spare inverters
+# are x1 and each costs 120 to 160 ps on 50 um of wire, so each input passes
+# two of them placed late, at 80 and 90% of the way from the port's buffer
+# to the flop: the buffer drives the long part on M6-M7, and the inverters
+# drive about 25 um each. In the flow's timing at SS (run R18), inverters
+# at a third and two thirds of the way missed setup by 74 ps, at 60 and 80%
+# by 40 ps, and a pair halfway by 14 ps with 0.46 ns of slew after it.
+lassign [centre [[driver_of [lindex [dict get $signals verdict_valid] 0]] getInst]] port_x port_y
+set upper_signals {verdict_valid stale_code}
+foreach signal {verdict_valid stale_code} {
+    set input $signal
+    foreach step {1 2} share {0.8 0.9} {
+        set at [list [expr {$port_x + ($flop_x - $port_x) * $share}] \
+            [expr {$port_y + ($flop_y - $port_y) * $share}]]
+        gate ${signal}_repeat$step inv [list A $input] -anchor $at
+        set input ${signal}_repeat$step
+        lappend upper_signals $input
+    }
+}
+gate stale_set_n nand {A verdict_valid_repeat2 B stale_code_repeat2} -anchor loads
 gate stale_held_n oai {A1 stale_seen A2 ~stale_set_n B1 ~core_reset B2 0}
 gate stale_seen_next aoi [list A1 stale_set_n A2 $clear_at_flop B1 stale_held_n B2 1]
 
