@@ -76,10 +76,11 @@ ci-equivalence:
 # ----------------------------------------------------------------------------
 # Both steppings from a clean build, then the whole sign-off and own checks
 # ----------------------------------------------------------------------------
-# A top's run reads its slice's verdict, so both slices go first, side by
-# side. A top's run holds over 20 GB, so the tops go one after the other, A0
-# first with the own checks beside it. Two tops at once, and two slices
-# beside the own checks, each ran the machine out of memory (run R17).
+# A top's run reads its slice's verdict, so each slice runs before its top.
+# A top's run holds over 20 GB and a slice's about 8: two tops at once, and
+# two slices beside the own checks, each ran the machine out of memory (run
+# R17). So the A0 slice runs first with the own checks beside it, then the
+# A0 top with the A1 slice, then the A1 top alone.
 # SIGNOFF_FLAGS takes the flags of every level's run.
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_JOBS  ?= 6
@@ -89,8 +90,8 @@ A1_LEVELS     := $(A1_DIR)/levels
 signoff:
 	find $(BUILD)/ -mindepth 1 -maxdepth 1 -exec rm -rf {} +
 	$(MAKE) -j 2 memory-views handoff a1-synth a1-signoff-links THREADS=$(THREADS)
-	$(MAKE) -k -j 2 signoff-tve_slice signoff-tve_slice_a1; first=$$?; \
-		$(MAKE) -k -j 2 signoff-tve_top own-checks-all THREADS=$(THREADS) CHECK_THREADS=2; second=$$?; \
+	$(MAKE) -k -j 2 signoff-tve_slice own-checks-all THREADS=$(THREADS) CHECK_THREADS=4; first=$$?; \
+		$(MAKE) -k -j 2 signoff-tve_top signoff-tve_slice_a1; second=$$?; \
 		$(MAKE) -k signoff-tve_top_a1; third=$$?; \
 		cat $(foreach level,tve_slice tve_slice_a1 tve_top tve_top_a1,$(BUILD)/verdict_$(level).txt) \
 			> $(SIGNOFF_LOG); cat $(SIGNOFF_LOG); \
