@@ -1064,31 +1064,37 @@ port, and the top forms ``set`` from its verdict port and passes the three
 signals through ``tve_control``.
 
 The set term is taken from the verdict port's nets after the port's reset gate,
-so no verdict sets the bit during a core reset. It is formed by one NAND2 beside
-the output register and runs to the register block, up to about 110 um in
-R09's layout, within one core cycle. The read term adds two gates ahead of the
-response word register, whose input had 100 ps of setup slack in R09 (121 ps
-against the crossing's 680 ps limit).
+so no verdict sets the bit during a core reset. It is formed by one NAND2
+beside the flop at the register block. Its two inputs come from the port's
+BUFx3 buffers at the east edge, about 225 um of wire away, so each passes two
+spare inverters placed at 80% and 90% of the way from the buffer to the flop,
+and the whole way runs on M6-M7. As one wire on M4 each input reached 0.45 ns
+of slew at the gate against Liberty's 0.32 ns (run R16); inverters earlier on
+the path cost more than the core cycle allows, since a spare inverter is x1
+(run R18). The read term adds two gates ahead of the response word register,
+whose input had 100 ps of setup slack in R09 (121 ps against the crossing's
+680 ps limit).
 
 A0 decodes the clear of REFUSED in one gate whose other three inputs AND to
 ``command_take & command_write & command_address == 8'h01`` (R09). The clear
 of STALE_SEEN takes those three nets with data bit 17, never that gate's
 output, which contains data bit 16, so the clear costs about 3 cells. The read
 term needs a decode of a STATUS read, which is built from A0's nets for the
-address bits and for the take. The cells are listed below, 24 against the
-limit of 30, or 20 where the set net needs no repeater.
+address bits and for the take. The cells that the ECO maps in run R18 are
+listed below, 26 against the limit of 30 (``make a1-spares``).
 
 ==========================================  =====  ================================================
 Function                                    Cells  Gates
 ==========================================  =====  ================================================
-command address equal to 8'h01, for reads   8      5 NOR2, 2 NAND2, inverter
-clear, from A0's nets and data bit 17        3      2 NAND2, NOR2
-set, beside the output register             1      NAND2
-repeaters on the set net                    4      two pairs of inverters, where needed
-next value with core reset                  3      NOR2, inverter, AOI22
-read term into response word bit 17         4      NOR2, 2 inverters, OAI22
+command address equal to 8'h01              7      3 NOR2, NAND2, 3 inverters
+command data bit 17 at the read pointer     2      2 OAI22
+clear, from A0's nets and data bit 17        3      NAND2, AOI22, NOR2
+set, beside the flop                        2      NAND2, inverter
+repeaters on the two set inputs             4      two inverters on each input
+next value with core reset                  3      inverter, OAI22, AOI22
+read term into response word bit 17         4      2 NAND2, inverter, OAI22
 ``u_spare_regs0.u_flop_0``                  1      SDFHx1
-total                                       24
+total                                       26
 ==========================================  =====  ================================================
 
 14.3 Spare cells and layers
@@ -1100,9 +1106,8 @@ four beside the top's register block for this, packs each set beside its unit,
 and protects every spare gate before global placement, so every group keeps
 its 32 cells. The four groups beside a verdict unit hold 16 NAND2, 16 NOR2 and
 16 inverters against the 12, 7 and 1 of section 14.1. The cells of section
-14.2 fit in the four groups beside the register block, apart from the set gate
-and its repeaters, which are taken from the groups nearest the output register
-and along the set net.
+14.2 fit in the four groups beside the register block, apart from the set
+inputs' repeaters, which are taken from the grid groups along their way.
 
 In the R09 layouts the groups meant for the A1 changes lay far from their
 units, and the groups nearest those units were grid groups (five within 13 um

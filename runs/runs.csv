@@ -20,4 +20,5 @@ R15,tve_top,e7d4bd3,final,20.7,0,5.8,n/a,n/a,162587,65313,ring clock pin set apa
 R16,tve_top_a1,e7d4bd3,eco,-306.7,n/a,n/a,n/a,n/a,162587,n/a,sticky bit set gate at the port with four spare inverters: slew 454 -> 272 ps but set path -306.7 ps at SS; not adopted
 R17,tve_slice,4140882,make signoff,17.1,0,10.5,0,0,25605,56954,SIGNOFF PASS tve_slice from a new clone with both steppings
 R17,tve_slice_a1,4140882,make signoff,12.5,0,10.1,0,0,25605,56886,SIGNOFF PASS tve_slice_a1 (run again by hand after the kernel killed the first for want of memory)
-R17,tve_top,4140882,make signoff,4.4,0,11.6,0,0,162587,54988,SIGNOFF PASS tve_top (run again by hand, alone, after the kernel killed the first for want of memory)
+R17,tve_top,4140882,make signoff,4.4,0,11.6,0,0,162587,54988,SIGNOFF PASS tve_top (run again by hand and alone after the kernel killed the first for want of memory)
+R18,tve_top_a1,b3003e8,eco,6.9,0,11.6,0,n/a,162587,n/a,sticky bit set inputs through two spare inverters each at 80 and 90% of the way with the long parts on M6-M7: electrical and frozen pass in --only runs; set gate slew 454 -> 108 ps in the flow timer
