@@ -403,38 +403,55 @@ sign-off's slack check.
 6.7 Results and open items
 --------------------------
 
-Run R17 (``runs/R17_make_signoff.rst``) built both steppings from a new
-clone at commit 4140882 and ran the checks below on A1. The timing figures
+Run R19 (``runs/R19_make_signoff.rst``) built both steppings from a new
+clone at commit 2ccde22 and ran the checks below on A1. The timing figures
 are the project's own timer runs (``make a1-timing``), worst slack over the
 level and, in the last column, through the ECO's nets.
 
 ==================================  ==================  ==================
 Figure                              A1 slice            A1 top
 ==================================  ==================  ==================
-setup at SS, func (TNS)             +5.6 ps (0)         +7.3 ps (0)
-setup of the ECO's own path, SS     +62.2 ps            +54.8 ps
-setup at SS, shift                  +9,325.6 ps         +70.6 ps
+setup at SS, func (TNS)             +5.6 ps (0)         +9.3 ps (0)
+setup of the ECO's own path, SS     +62.2 ps            +19.2 ps
+setup at SS, shift                  +9,325.6 ps         +70.1 ps
 hold at FF, func / shift            +10.0 / +8.6 ps     +12.3 / +12.3 ps
-spare cells used, limit 30          21                  22
+spare cells used, limit 30          21                  26
 layout XOR below V1                 empty               empty
 A1 layout compare                   pass                pass
 scan shift, X check, equivalence    pass                pass
-flat timing, SS setup / FF hold     +5.6 / +8.9 ps      (whole block)
+flat timing, SS setup / FF hold     +5.6 / +10.3 ps     (whole block)
+clock report                        pass                fails (see below)
 ==================================  ==================  ==================
 
-The A1 slice ended in ``SIGNOFF PASS tve_slice_a1: 29 passed``, in R17's
-rerun of its command after the kernel had killed the first for want of
-memory. Its frozen check found no change outside the listed nets, its equiv
-check proved all 15,769 registers and 51 outputs equal to A1's resynthesized
-netlist, and its bench, coverage (100% of lines and branches), mutants (100%
-and 95%) and gate simulation passed with the A1 bench and model. The A1 top has had no whole sign-off run. Its timing and
-electrical checks were run on the same layout in run R16, where electrical
-failed on the two inputs of the sticky bit's set gate (0.45 ns of slew
-against 0.32 ns) and the other checks of that run passed, and the item
-stands in ``signoff/pending``. The A1 bench's figures are 1000 verdicts per
-1000 cycles and 148 cycles of uncontended latency (the A1 slice's bench in R17). The unit
-tests of ``make a1-unit`` and the tests of the XOR and the layout compare
-were not run in R17.
+The A1 slice ended in ``SIGNOFF PASS tve_slice_a1: 29 passed``. Its frozen
+check found no change outside the listed nets, its equiv check proved all
+15,769 registers and 51 outputs equal to A1's resynthesized netlist, and
+its bench, coverage (100% of lines and branches), mutants (100% and 95%)
+and gate simulation passed with the A1 bench and model. The A1 top ended in
+``SIGNOFF PASS tve_top_a1: 30 passed``, with its frozen, levels and equiv
+checks passing on the layout of the repeated set inputs. The A1 bench's figures are 1000 verdicts per 1000 cycles and 148
+cycles of uncontended latency at both A1 levels.
+
+The A1 top's clock report fails on the ring clock's root input, as A0's
+does, and on the core clock buffer ``clkbuf_4_1__f_core_clk``, whose input
+reads 61.8 ps at SS against 57.9 ps in A0: the ECO's set-input wires on M6
+run beside its input net at the layer's least spacing, since the routing
+session holds A0's nets without their wider rules. The fix (blockages of
+the rule's extra spacing around held clock wires, commit adeff1c) read
+58.0 ps in the flow's timer but has had no whole run, and was taken back;
+both stand in ``signoff/pending``.
+
+The set path of the sticky bit went through three layouts (runs R16 and
+R18): as one wire from the port's buffer its gate input had 0.45 ns of slew
+against Liberty's 0.32 ns; the adopted layout repeats each input with two
+spare inverters late on the way, routed on M6-M7, with at most 259 ps of
+slew in the flow's timer and +19.2 ps of setup at SS.
+
+The unit tests of ``make a1-unit`` (verdict unit, register block and
+control, each PASS), the layout compare's bad-input cases
+(``make a1-compare-test``, 7 of 7 caught) and the XOR's own test
+(``make layout-xor-test``, 11 passed) were run at commit 158fd63 on a build
+whose A1 layouts equal R19's, not inside R19.
 
 7 Known weaknesses
 ==================
