@@ -57,12 +57,14 @@ layout equal to A1's resynthesized netlist. Its record is the first in
 
     SIGNOFF PASS tve_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS tve_slice_a1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS tve_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 Both passed their record check (17 of 17 figures of ``tve_slice`` within
 the bars) and judged coverage by the slice's own bench alone (100% of lines
-and branches), since an extra bench does not count at a release. The release runs of the two tops were not made: each
-takes about 90 minutes and over 20 GB, two cannot run at once, and the A1
-top's first recorded run is this one.
+and branches), since an extra bench does not count at a release. The A0 top's release run was started by hand at 21:02, after ``make
+signoff`` had ended, in the same build folder, and ended in the verdict
+above at 22:32. The A1 top's release run was not made: it takes about 100
+minutes and over 20 GB, and two tops cannot run at once.
 
 3 Own checks
 ============
