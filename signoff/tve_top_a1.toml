@@ -22,16 +22,16 @@ layers = ["V0", "M1"]
 # New V1 vias land on the M1 pins that the ECO connects, and the check
 # counts each as a change of M1. The exceptions are the ECO's own nets
 # (a1_*) and those of A0's nets in its list (6_1_patch_nets.txt) whose
-# vias on M1 change, as this check named them on the A1 layout of run R18;
-# a changed ECO changes the list. The layout XOR below V1 (make layout-xor)
-# shows M1 unchanged.
+# vias on M1 change, as this check named them on the A1 layout (runs R18
+# and R19); a changed ECO changes the list. The layout XOR below V1 (make
+# layout-xor) shows M1 unchanged.
 except = ["a1_*",
-          "_000511_", "_000552_", "_000593_", "_000634_", "_017356_",
-          "_017367_", "_017376_", "_017392_", "_017429_", "_020431_",
-          "_027352_", "_027384_", "_027385_", "_028194_", "_028196_",
-          "_028197_", "_028198_", "_028203_", "_028230_", "_028234_",
-          "_041949_", "_041951_", "_041963_", "_041964_", "_042560_",
-          "_043360_", "net1674", "verdict_data[193]", "verdict_valid"]
+          "_000511_", "_000593_", "_017356_", "_017367_", "_017376_",
+          "_017392_", "_017429_", "_020431_", "_027352_", "_027384_",
+          "_027385_", "_028194_", "_028196_", "_028197_", "_028198_",
+          "_028230_", "_028234_", "_041949_", "_041951_", "_041963_",
+          "_041964_", "_042560_", "_043360_", "net1674", "verdict_data[193]",
+          "verdict_valid"]
 reason = "A1 is a metal-only respin of A0 from spare cells, and its new V1 vias on the listed nets land on M1 pins without changing M1"
 
 # ----------------------------------------------------------------------------

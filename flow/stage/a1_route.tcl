@@ -34,8 +34,27 @@ close $in
 # ----------------------------------------------------------------------------
 # Held nets
 # ----------------------------------------------------------------------------
+# A held net keeps only the layer's own spacing to the new wires, so a net
+# with a wider rule, such as a clock net, also gets a blockage around each
+# of its wires as wide as the rule's extra spacing. Without it the new
+# wires of run R18 ran beside a core clock net at the least spacing, and
+# that net's load buffer saw 61.8 ps of slew at SS against 57.9 in A0.
+# The blockages live in this session alone.
+proc extra_spacing {net layer} {
+    set rule [$net getNonDefaultRule]
+    if {$rule eq "NULL"} {
+        return 0
+    }
+    set layer_rule [$rule getLayerRule $layer]
+    if {$layer_rule eq "NULL"} {
+        return 0
+    }
+    return [expr {max(0, [$layer_rule getSpacing] - [$layer getSpacing])}]
+}
+
 set held 0
 set shapes 0
+set blockages {}
 set shape [odb::dbShape]
 set walker [odb::dbWireShapeItr]
 foreach net [$block getNets] {
@@ -54,7 +73,13 @@ foreach net [$block getNets] {
             odb::dbSBox_create $special $via $x $y NONE
         } else {
             set box [$shape getBox]
-            odb::dbSBox_create $special [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
+            set layer [$shape getTechLayer]
+            odb::dbSBox_create $special $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
+            set extra [extra_spacing $net $layer]
+            if {$extra > 0} {
+                lappend blockages [odb::dbObstruction_create $block $layer [expr {[$box xMin] - $extra}] \
+                    [expr {[$box yMin] - $extra}] [expr {[$box xMax] + $extra}] [expr {[$box yMax] + $extra}]]
+            }
         }
         incr shapes
     }
@@ -62,7 +87,7 @@ foreach net [$block getNets] {
     $net setSpecial
     incr held
 }
-puts "a1: $held nets held with $shapes shapes, [dict size $changed] nets to route"
+puts "a1: $held nets held with $shapes shapes and [llength $blockages] blockages for wider rules, [dict size $changed] nets to route"
 
 # ----------------------------------------------------------------------------
 # Routing
@@ -92,6 +117,10 @@ global_route -verbose
 detailed_route -output_drc $build_dir/reports/6_2_route_drc.rpt \
     -bottom_routing_layer M2 -top_routing_layer $top_routing_layer -verbose 1
 
+# The blockages go before the check, which judges the wires alone.
+foreach blockage $blockages {
+    odb::dbObstruction_destroy $blockage
+}
 set markers [route_markers $build_dir/reports/6_2_route_markers.rpt]
 puts "a1: $markers router markers with every net in place"
 set out [open $build_dir/reports/6_2_route.txt w]
