@@ -404,54 +404,61 @@ sign-off's slack check.
 --------------------------
 
 Run R19 (``runs/R19_make_signoff.rst``) built both steppings from a new
-clone at commit 2ccde22 and ran the checks below on A1. The timing figures
-are the project's own timer runs (``make a1-timing``), worst slack over the
-level and, in the last column, through the ECO's nets.
+clone at commit 2ccde22 and signed off both A1 levels. Run R20
+(``runs/R20_a1_clock_spacing.rst``) rebuilt A1 from commit 6117742, whose
+ECO routing session holds the clock nets' wider spacing (below), on R19's A0
+databases, and ran both A1 levels, their release runs and the A1 own checks
+again. The figures below are R20's. The timing figures are the project's own
+timer runs (``make a1-timing``), worst slack over the level and, in the last
+column, through the ECO's nets.
 
 ==================================  ==================  ==================
 Figure                              A1 slice            A1 top
 ==================================  ==================  ==================
-setup at SS, func (TNS)             +5.6 ps (0)         +9.3 ps (0)
-setup of the ECO's own path, SS     +62.2 ps            +19.2 ps
-setup at SS, shift                  +9,325.6 ps         +70.1 ps
+setup at SS, func (TNS)             +5.6 ps (0)         +7.5 ps (0)
+setup of the ECO's own path, SS     +62.2 ps            +14.9 ps
+setup at SS, shift                  +9,325.6 ps         +70.7 ps
 hold at FF, func / shift            +10.0 / +8.6 ps     +12.3 / +12.3 ps
 spare cells used, limit 30          21                  26
 layout XOR below V1                 empty               empty
 A1 layout compare                   pass                pass
 scan shift, X check, equivalence    pass                pass
-flat timing, SS setup / FF hold     +5.6 / +10.3 ps     (whole block)
+flat timing, SS setup / FF hold     +5.6 / +8.1 ps      (whole block)
 clock report                        pass                fails (see below)
 ==================================  ==================  ==================
 
-The A1 slice ended in ``SIGNOFF PASS tve_slice_a1: 29 passed``. Its frozen
-check found no change outside the listed nets, its equiv check proved all
-15,769 registers and 51 outputs equal to A1's resynthesized netlist, and
-its bench, coverage (100% of lines and branches), mutants (100% and 95%)
-and gate simulation passed with the A1 bench and model. The A1 top ended in
-``SIGNOFF PASS tve_top_a1: 30 passed``, with its frozen, levels and equiv
-checks passing on the layout of the repeated set inputs. The A1 bench's figures are 1000 verdicts per 1000 cycles and 148
-cycles of uncontended latency at both A1 levels.
+The A1 slice ended in ``SIGNOFF PASS tve_slice_a1: 29 passed``, its layout
+equal to R19's. Its frozen check found no change outside the listed nets,
+its equiv check proved all 15,769 registers and 51 outputs equal to A1's
+resynthesized netlist, and its bench, coverage (100% of lines and branches),
+mutants (100% and 95%) and gate simulation passed with the A1 bench and
+model. The A1 top ended in ``SIGNOFF PASS tve_top_a1: 30 passed``, with its
+frozen, levels and equiv checks passing, and +4.7 ps of setup at SS in
+sign-off's slack check. The A1 bench's figures are 1000 verdicts per 1000
+cycles and 148 cycles of uncontended latency at both A1 levels.
 
-The A1 top's clock report fails on the ring clock's root input, as A0's
-does, and on the core clock buffer ``clkbuf_4_1__f_core_clk``, whose input
-reads 61.8 ps at SS against 57.9 ps in A0: the ECO's set-input wires on M6
-run beside its input net at the layer's least spacing, since the routing
-session holds A0's nets without their wider rules. The fix (blockages of
-the rule's extra spacing around held clock wires, commit adeff1c) read
-58.0 ps in the flow's timer but has had no whole run, and was taken back;
-both stand in ``signoff/pending``.
+The A1 top's clock report fails on the ring clock's root input only, as
+A0's does (``signoff/pending``). In R19 it also failed on the core clock
+buffer ``clkbuf_4_1__f_core_clk``, whose input read 61.8 ps at SS against
+57.9 ps in A0: the ECO's set-input wires on M6 ran beside its input net at
+the layer's least spacing, since the routing session holds A0's nets as
+special wires without their wider rules. The routing session now surrounds
+each held net that has a wider rule with blockages as wide as the rule's
+extra spacing, removed before the marker check, and the same pin reads
+58.0, 52.0 and 49.5 ps at SS, TT and FF in R20.
 
 The set path of the sticky bit went through three layouts (runs R16 and
 R18): as one wire from the port's buffer its gate input had 0.45 ns of slew
 against Liberty's 0.32 ns; the adopted layout repeats each input with two
 spare inverters late on the way, routed on M6-M7, with at most 259 ps of
-slew in the flow's timer and +19.2 ps of setup at SS.
+slew in the flow's timer and +19.2 ps of setup at SS in R18's layout, and
++14.9 ps in R20's, whose set-input wires keep the clock nets' spacing.
 
 The unit tests of ``make a1-unit`` (verdict unit, register block and
 control, each PASS), the layout compare's bad-input cases
 (``make a1-compare-test``, 7 of 7 caught) and the XOR's own test
-(``make layout-xor-test``, 11 passed) were run at commit 158fd63 on a build
-whose A1 layouts equal R19's, not inside R19.
+(``make layout-xor-test``, 11 passed) were run again at commit 6117742
+on R20's build, beside R20's release run and not inside a sign-off run.
 
 7 Known weaknesses
 ==================

@@ -63,8 +63,11 @@ Both passed their record check (17 of 17 figures of ``tve_slice`` within
 the bars) and judged coverage by the slice's own bench alone (100% of lines
 and branches), since an extra bench does not count at a release. The A0 top's release run was started by hand at 21:02, after ``make
 signoff`` had ended, in the same build folder, and ended in the verdict
-above at 22:32. The A1 top's release run was not made: it takes about 100
-minutes and over 20 GB, and two tops cannot run at once.
+above at 22:32. The A1 top's release run was started the next day at 23:05
+in the same build folder and was killed by the kernel for want of memory at
+23:29 (25.6 GB of its own), when the A1 slice's run of R20 and a clock report
+of R20's A1 top ran beside it. It was not started again on R19's layout,
+since R20 replaces that layout (``runs/R20_a1_clock_spacing.rst``).
 
 3 Own checks
 ============

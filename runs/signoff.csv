@@ -56,8 +56,8 @@ tve_top_a1,exceptions,8
 tve_top_a1,hold_slack_ns,0.011559
 tve_top_a1,max_delays_ns,0.68
 tve_top_a1,period_ns,0.68
-tve_top_a1,power_mw,329.088
-tve_top_a1,setup_slack_ns,0.006897
+tve_top_a1,power_mw,329.08
+tve_top_a1,setup_slack_ns,0.00467
 tve_top_a1,synth_cells,54896
 tve_top_a1,timed_endpoints,63134
-tve_top_a1,wire_length_um,666378
+tve_top_a1,wire_length_um,666436
