@@ -37,7 +37,7 @@ A1 build                       23:12 to 23:18   R19's A1 top release run (killed
 ``tve_slice_a1`` run           23:19 to 01:15   own checks of A1 from 01:06, 1 thread
 own checks of A1               01:06 to 01:47   (``make own-checks-a1 CHECK_THREADS=1``)
 ``tve_top_a1`` run             01:16 to 03:34   ``tve_slice_a1`` release run, 01:48 to 03:23
-``tve_top_a1`` release run     from 03:35       (section 2)
+``tve_top_a1`` release run     03:35 to 06:08   alone
 =============================  ===============  =========================================
 
 R19's A1 top release run, started at 23:05 in R19's build folder, was
@@ -56,9 +56,11 @@ run compared them (``make release RELEASE_LEVELS=...``)::
     SIGNOFF PASS tve_slice_a1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
     SIGNOFF PASS tve_top_a1: 30 passed; not applicable: antenna, rebuilt, faults, record
     release: SIGNOFF PASS tve_slice_a1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    release: SIGNOFF PASS tve_top_a1: 31 passed; not applicable: antenna, rebuilt, faults
 
-The A1 top's release run started at 03:35 and had not ended when this record
-was written.
+The A1 top's release run (``make release RELEASE_LEVELS=tve_top_a1``) ran
+alone from 03:35 to 06:08 and compared its figures with this run's record: its record check passed
+18 of 18 items.
 
 The A1 top's frozen check passed with 51 changes allowed on M1 (54 in R19),
 its levels check read this run's A1 slice PASS, and its equiv check proved

@@ -27,4 +27,4 @@ R19,tve_slice_a1,2ccde22,make signoff,12.5,0,10.1,0,0,25605,56886,SIGNOFF PASS t
 R19,tve_top,2ccde22,make signoff,4.4,0,11.6,0,0,162587,54988,SIGNOFF PASS tve_top; release run SIGNOFF PASS (by hand after make signoff)
 R19,tve_top_a1,2ccde22,make signoff,6.9,0,11.6,0,0,162587,54896,SIGNOFF PASS tve_top_a1 (first whole run); own clock report fails on core clock 61.8 ps at SS and ring root; release run killed for want of memory and not made again (replaced by R20)
 R20,tve_slice_a1,6117742,signoff,12.5,0,10.1,0,0,25605,56886,A1 rebuilt in the working build with clock-spacing blockages in the ECO routing session; DEF equal to R19's; SIGNOFF PASS; release run SIGNOFF PASS
-R20,tve_top_a1,6117742,signoff,4.7,0,11.6,0,0,162587,54896,SIGNOFF PASS tve_top_a1; own clock report core clock 58.0 ps at SS (R19 61.8); ring root still fails
+R20,tve_top_a1,6117742,signoff,4.7,0,11.6,0,0,162587,54896,SIGNOFF PASS tve_top_a1; own clock report core clock 58.0 ps at SS (R19 61.8); ring root still fails; release run SIGNOFF PASS
