@@ -90,15 +90,37 @@ A1_LEVELS     := $(A1_DIR)/levels
 signoff:
 	find $(BUILD)/ -mindepth 1 -maxdepth 1 -exec rm -rf {} +
 	$(MAKE) -j 2 memory-views handoff a1-synth a1-signoff-links THREADS=$(THREADS)
+	$(MAKE) signoff-lock-found
 	$(MAKE) -k -j 2 signoff-tve_slice own-checks-all THREADS=$(THREADS) CHECK_THREADS=4; first=$$?; \
 		$(MAKE) -k -j 2 signoff-tve_top signoff-tve_slice_a1; second=$$?; \
 		$(MAKE) -k signoff-tve_top_a1; third=$$?; \
 		cat $(foreach level,tve_slice tve_slice_a1 tve_top tve_top_a1,$(BUILD)/verdict_$(level).txt) \
 			> $(SIGNOFF_LOG); cat $(SIGNOFF_LOG); \
-		test $$first$$second$$third = 000 && test "$$(grep -c '^SIGNOFF PASS' $(SIGNOFF_LOG))" -eq 4
+		test $$first$$second$$third = 000 && test "$$(grep -c '^SIGNOFF PASS' $(SIGNOFF_LOG))" -eq 4 && \
+		$(MAKE) --no-print-directory signoff-lock-compared
 
 .PHONY: signoff-levels signoff-levels-a1 own-checks own-checks-a1 own-checks-all \
 	signoff-tve_slice signoff-tve_top signoff-tve_slice_a1 signoff-tve_top_a1
+
+# Sign-off's lock check compares the configurations' limits with the
+# specification's lock, which it looks for beside the folder where a run
+# starts: the checkout for A0, the A1 tree for A1. Where it finds none, that
+# check is only 'not applicable' and a level can still pass, so make signoff
+# stops before the runs when either folder finds no lock, and fails after
+# them when any level's verdict lists the lock check as not applicable (in
+# run R21 three levels ran without it).
+.PHONY: signoff-lock-found signoff-lock-compared
+signoff-lock-found:
+	@for dir in $(CURDIR) $(abspath $(A1_TREE)); do \
+		out=$$(cd $$dir && signoff lock 2>&1); status=$$?; echo "$$dir: $$out"; \
+		if [ $$status -ne 0 ] || echo "$$out" | grep -q 'N/A'; then \
+			echo "make signoff: no lock was compared from $$dir, so its levels would run without the lock check"; exit 1; fi; \
+	done
+
+signoff-lock-compared:
+	@if grep -E 'not applicable: (.*, )?lock(,|$$)' $(SIGNOFF_LOG); then \
+		echo "make signoff: the lock check was not applicable at the levels above"; exit 1; fi; \
+	echo "make signoff: the lock check ran at every level"
 
 # One level's run, its failures printed and its verdict kept. A1's
 # configurations name their paths from the A1 tree.
