@@ -408,7 +408,10 @@ clone at commit 2ccde22 and signed off both A1 levels. Run R20
 (``runs/R20_a1_clock_spacing.rst``) rebuilt A1 from commit 6117742, whose
 ECO routing session holds the clock nets' wider spacing (below), on R19's A0
 databases, and ran both A1 levels, their release runs and the A1 own checks
-again. The figures below are R20's. The timing figures are the project's own
+again. Run R21 (``runs/R21_make_signoff.rst``) built both steppings from a
+new clone at commit c05b02c, whose flow is that of 6117742, rebuilt all four
+layouts byte-equal to R19's and R20's, and read the same own-check and
+A1 timing figures. The figures below are R20's. The timing figures are the project's own
 timer runs (``make a1-timing``), worst slack over the level and, in the last
 column, through the ECO's nets.
 

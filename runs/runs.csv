@@ -28,3 +28,6 @@ R19,tve_top,2ccde22,make signoff,4.4,0,11.6,0,0,162587,54988,SIGNOFF PASS tve_to
 R19,tve_top_a1,2ccde22,make signoff,6.9,0,11.6,0,0,162587,54896,SIGNOFF PASS tve_top_a1 (first whole run); own clock report fails on core clock 61.8 ps at SS and ring root; release run killed for want of memory and not made again (replaced by R20)
 R20,tve_slice_a1,6117742,signoff,12.5,0,10.1,0,0,25605,56886,A1 rebuilt in the working build with clock-spacing blockages in the ECO routing session; DEF equal to R19's; SIGNOFF PASS; release run SIGNOFF PASS
 R20,tve_top_a1,6117742,signoff,4.7,0,11.6,0,0,162587,54896,SIGNOFF PASS tve_top_a1; own clock report core clock 58.0 ps at SS (R19 61.8); ring root still fails; release run SIGNOFF PASS
+R21,tve_slice,c05b02c,make signoff,17.1,0,10.5,0,0,25605,56954,SIGNOFF PASS tve_slice (27; lock check not applicable: no lock beside the new clone; lock alone PASS); DEF equal to R19's; release run SIGNOFF PASS (29)
+R21,tve_slice_a1,c05b02c,make signoff,12.5,0,10.1,0,0,25605,56886,SIGNOFF PASS tve_slice_a1 (28; lock not applicable as above; lock alone PASS); DEF equal to R19's; release run stopped for want of memory
+R21,tve_top,c05b02c,make signoff,4.4,0,11.6,0,0,162587,54988,SIGNOFF PASS tve_top (28; lock not applicable as above; lock alone PASS); DEF equal to R19's
