@@ -23,7 +23,7 @@ Step                       Time             Beside it
 build of both steppings    06:53 to 07:09   (the A1 ECO and the hand-off of A0 and A1)
 ``tve_slice`` run          07:09 to 08:12   own checks of both steppings, 07:09 to 08:13
 ``tve_top`` run            08:13 to 10:01   ``tve_slice_a1`` run, 08:13 to 10:11
-``tve_top_a1`` run         10:14 to (run)   ``tve_slice`` release run, 10:15 to 11:22;
+``tve_top_a1`` run         10:14 to 13:00   ``tve_slice`` release run, 10:15 to 11:22;
                                             ``tve_slice_a1`` release run, 11:33 to 12:15
                                             (stopped, below)
 =========================  ===============  ==============================================
@@ -56,20 +56,23 @@ on R19's verdicts. It has not yet run inside a whole ``make signoff``.
     SIGNOFF PASS tve_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS tve_slice_a1: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS tve_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
-    tve_top_a1: still running when this record was committed (12:55); section 6
+    SIGNOFF PASS tve_top_a1: 30 passed; not applicable: antenna, rebuilt, faults, record
 
 Lock check alone, each level (08:27)::
 
     PASS  lock         2 of 2 items passed       (tve_slice, tve_top)
     PASS  lock         1 of 1 items passed       (tve_slice_a1, tve_top_a1)
 
-The own clock report failed at both tops on the ring clock's root (section
-3), so ``make signoff`` ends in an error whatever the A1 top's verdict. In
-the A1 top's run, 27 checks had passed and none had failed by 12:52 (lock,
-frozen, equiv, slack, clocks, ir and mutants among them); its DRC, levels,
-goals and record checks were still running. Sign-off's routing check notes,
-at every level, that nets with a non-default rule were held to the LEF's
-spacing, not to that rule's.
+``make signoff`` took 367 minutes (06:53 to 13:00) and ended with an error,
+since the own clock report fails at both tops on the ring clock's root
+(section 3); every level's run passed. The A1 top's lock check passed, its
+frozen check passed with 51 changes allowed on M1, its levels check read
+this run's A1 slice PASS, and its equiv check proved the layout equal to
+A1's resynthesized netlist. Sign-off's routing check notes, at every level,
+that nets with a non-default rule were held to the LEF's spacing, not to
+that rule's. The guard of commit 99b57a4, run afterwards on this run's
+verdict log (``make signoff-lock-compared``), fails on it and names the
+three levels.
 
 Release run beside the A1 top's run, in the same build folder (``make
 release RELEASE_LEVELS=tve_slice``, 10:15 to 11:22), against this run's
@@ -167,27 +170,24 @@ A1 slice, func    +12.5 / +29.6     +198.7 / +18.9       +240.3 / +10.1
 A1 slice, shift   +9333 / +29.6     +9519 / +18.9        +9560 / +10.1
 top, func         +4.4 / +32.6      +94.0 / +19.9        +142.8 / +11.6
 top, shift        +100.3 / +32.6    +280.4 / +19.9       +370.1 / +11.6
-A1 top, func      (section 6)
-A1 top, shift     (section 6)
+A1 top, func      +4.7 / +32.6      +93.8 / +19.9        +142.7 / +11.6
+A1 top, shift     +79.7 / +32.6     +272.1 / +19.9       +369.8 / +11.6
 ================  ================  ===================  ===================
 
 Other figures of the same reports:
 
-=============================  ================  ================  ================
-Figure                         slice             A1 slice          top
-=============================  ================  ================  ================
-static IR, VDD / VSS           0.538% / 0.644%   0.538% / 0.644%   0.955% / 1.317%
-power (workload, TT)           65.6 mW           65.6 mW           329.1 mW
-lines / branches covered       100% / 100%       100% / 100%       98.5% / 97.9%
-mutants, all / control         100% / 95%        100% / 95%        100% / 95%
-clock pin slew at TT           29.6 ps           29.6 ps           35.4 ps
-bench: per kcycle, latency     1000, 148         1000, 148         1000, 148
-worst revocation count         3 cycles          3 cycles          3 cycles
-DRC markers                    0                 0                 0
-=============================  ================  ================  ================
+=============================  ================  ================  ================  ================
+Figure                         slice             A1 slice          top               A1 top
+=============================  ================  ================  ================  ================
+static IR, VDD / VSS           0.538% / 0.644%   0.538% / 0.644%   0.955% / 1.317%   0.955% / 1.317%
+power (workload, TT)           65.6 mW           65.6 mW           329.1 mW          329.1 mW
+lines / branches covered       100% / 100%       100% / 100%       98.5% / 97.9%     98.5% / 97.9%
+mutants, all / control         100% / 95%        100% / 95%        100% / 95%        100% / 95%
+clock pin slew at TT           29.6 ps           29.6 ps           35.4 ps           35.4 ps
+bench: per kcycle, latency     1000, 148         1000, 148         1000, 148         1000, 148
+worst revocation count         3 cycles          3 cycles          3 cycles          3 cycles
+DRC markers                    0                 0                 0                 0
+=============================  ================  ================  ================  ================
 
-6 The A1 top's run
-==================
-
-Still running when this record was committed; its verdict is added when
-it ends.
+Each figure equals R19's (A0 levels, A1 slice) or R20's (A1 top), and the
+record of each level in ``runs/signoff.csv`` was written again unchanged.

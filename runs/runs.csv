@@ -31,3 +31,4 @@ R20,tve_top_a1,6117742,signoff,4.7,0,11.6,0,0,162587,54896,SIGNOFF PASS tve_top_
 R21,tve_slice,c05b02c,make signoff,17.1,0,10.5,0,0,25605,56954,SIGNOFF PASS tve_slice (27; lock check not applicable: no lock beside the new clone; lock alone PASS); DEF equal to R19's; release run SIGNOFF PASS (29)
 R21,tve_slice_a1,c05b02c,make signoff,12.5,0,10.1,0,0,25605,56886,SIGNOFF PASS tve_slice_a1 (28; lock not applicable as above; lock alone PASS); DEF equal to R19's; release run stopped for want of memory
 R21,tve_top,c05b02c,make signoff,4.4,0,11.6,0,0,162587,54988,SIGNOFF PASS tve_top (28; lock not applicable as above; lock alone PASS); DEF equal to R19's
+R21,tve_top_a1,c05b02c,make signoff,4.7,0,11.6,0,0,162587,54896,SIGNOFF PASS tve_top_a1 (30; lock PASS); DEF equal to R20's; make signoff took 367 min and ended in error on the own clock report (ring root)
