@@ -411,7 +411,9 @@ databases, and ran both A1 levels, their release runs and the A1 own checks
 again. Run R21 (``runs/R21_make_signoff.rst``) built both steppings from a
 new clone at commit c05b02c, whose flow is that of 6117742, rebuilt all four
 layouts byte-equal to R19's and R20's, and read the same own-check and
-A1 timing figures. The figures below are R20's. The timing figures are the project's own
+A1 timing figures. Run R22 (``runs/R22_release_runs.rst``) made the release
+runs of ``tve_top``, ``tve_slice_a1`` and ``tve_top_a1`` on R21's build;
+all three passed. The figures below are R20's. The timing figures are the project's own
 timer runs (``make a1-timing``), worst slack over the level and, in the last
 column, through the ECO's nets.
 
@@ -477,3 +479,15 @@ kill of up to 2 cycles inside the core, which the RTL assertion covers.
 
 The memory models are the project's own, and the memories have typical timing
 only, so their paths are estimates.
+
+At a release the slice's mutants are judged by the top's bench alone, which
+leaves three slice survivors that only the slice's own bench kills
+(``push_verdict`` with ``~take_direct`` stuck at 1, ``replay_busy`` never
+cleared, ``replay_ready`` at 0; section 3). The top's bench sees no slice
+port, and in its runs these mutants change no output of the top. The
+release runs of R21 (A0 slice) and R22 (A1 slice) passed the release bars
+with 93.3% and 90.0%.
+
+Sign-off's DRC check sees a fixed fifth of each die's 10 um windows. Run
+R22 lists the further draws made with ``--seed``; the remaining windows
+have not been checked.

@@ -32,3 +32,6 @@ R21,tve_slice,c05b02c,make signoff,17.1,0,10.5,0,0,25605,56954,SIGNOFF PASS tve_
 R21,tve_slice_a1,c05b02c,make signoff,12.5,0,10.1,0,0,25605,56886,SIGNOFF PASS tve_slice_a1 (28; lock not applicable as above; lock alone PASS); DEF equal to R19's; release run stopped for want of memory
 R21,tve_top,c05b02c,make signoff,4.4,0,11.6,0,0,162587,54988,SIGNOFF PASS tve_top (28; lock not applicable as above; lock alone PASS); DEF equal to R19's
 R21,tve_top_a1,c05b02c,make signoff,4.7,0,11.6,0,0,162587,54896,SIGNOFF PASS tve_top_a1 (30; lock PASS); DEF equal to R20's; make signoff took 367 min and ended in error on the own clock report (ring root)
+R22,tve_top,c05b02c,release,4.4,0,11.6,0,0,162587,54988,release run on R21's build: SIGNOFF PASS (30; lock 2 of 2; record 18 of 18); 104 min beside the A1 slice's release
+R22,tve_top_a1,c05b02c,release,4.7,0,11.6,0,0,162587,54896,release run on R21's build: SIGNOFF PASS (31; lock 1 of 1; record 18 of 18; frozen 10 of 10); 116 min
+R22,tve_slice_a1,c05b02c,release,12.5,0,10.1,0,0,25605,56886,release run on R21's build at two jobs (a run at six stopped by the memory guard beside the A0 top's): SIGNOFF PASS (30; record 17 of 17); mutants 93.3%/90.0% at release
