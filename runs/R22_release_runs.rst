@@ -103,21 +103,22 @@ Level              Seed  Windows                    Time, jobs    Result
 ``tve_slice``      1     55 of 275                  10 min, 3     PASS, 0 judged markers
 ``tve_slice``      2     55 of 275                  10 min, 3     PASS, 0 judged markers
 ``tve_slice_a1``   1     55 of 275                  10 min, 3     PASS, 0 judged markers
+``tve_top_a1``     1     337 of 1682                27 min, 12    PASS, 0 judged markers
 =================  ====  =========================  ============  ===========================
 
 Each draw's verdict line reads ``SIGNOFF PARTIAL ... (not signed off)``, as
 any ``--only`` run does; only its DRC check ran. The markers in the rules
 that stock blocks break too, which sign-off does not judge, were 440,299 at
-the top (442,750 in the fixed draw) and 35,425 to 37,184 at the slices.
+the top (442,750 in the fixed draw), 440,294 at the A1 top (442,757) and
+35,425 to 37,184 at the slices.
 
 The draws overlap. Sign-off does not report which windows it drew, so each
 window was located here from its clip (the box of the layers that the clip
 cuts to its window, rounded to the 10 um grid), a rough reading that merged
 a few neighbours. By that reading the fixed draw and the draws above cover
 about 118 of the A0 slice's 275 windows (three draws), 91 of the A1 slice's
-(two) and 439 of the top's 1682 (two); the A1 top had no further draw,
-since its run of about an hour would not have ended before this run was
-recorded. The rest of each die has not been through the deck.
+(two), 439 of the top's 1682 (two) and 439 of the A1 top's (two). The rest
+of each die has not been through the deck.
 
 4 What this run does not show
 =============================
