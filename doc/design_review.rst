@@ -195,8 +195,8 @@ specification (plan section 14, interface specification section 11).
        a response that never comes.
      - medium
      - The ring stop records the outstanding access and answers it with status
-       2 when a core reset stops the ring side. A write so answered may have
-       taken effect.
+       2 when a core reset stops the ring side before its response has
+       crossed. A write so answered may have taken effect.
      - Bench run reset, a core reset with a read and with a write outstanding,
        expecting exactly one status-2 response.
    * - DR-19

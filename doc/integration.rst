@@ -117,7 +117,10 @@ the top's partial sign-off run).
 =========================
 
 The macro has two clocks with no phase relation, listed below. Both clocks
-must run during either reset.
+must run during either reset. Outside the resets ``ring_clk`` may stop, and
+core traffic goes on meanwhile. Either clock may run slower than its func
+period, in any ratio, and each reset must then last at least 64 core cycles
+and 16 ring cycles.
 
 ==========  ===============  ===============  ==========================================
 Clock       Period (func)    Period (shift)   Domain
@@ -173,9 +176,10 @@ Reset           Minimum low             Alone
                 43.5 ns                 without a verdict, no verdict is presented, no rekey window
                                         is open, no domain is keyed, and every register but ID
                                         reads 0. Memory contents are kept but unused until written.
-                                        The ring stop keeps forwarding other nodes' frames and
-                                        answers node-1 accesses with status 2 until 5 to 7 ring
-                                        cycles after the pin rises.
+                                        The ring stop keeps forwarding other nodes' frames. A
+                                        node-1 access whose last beat is sampled at the k-th ring
+                                        edge after the pin rises gets status 2 for k <= 5 and is
+                                        executed for k >= 8.
 ``ring_rst_n``  16 ring cycles,         The ring stop returns to idle, and ``ring_out_valid`` is low
                 80 ns                   while the reset lasts. Beats arriving then and the
                                         outstanding access are lost. Core state and traffic are kept. The first beat
@@ -185,10 +189,11 @@ Reset           Minimum low             Alone
 
 Both resets together need the same lengths. A pin held low for at least two
 periods of its clock but less than its minimum is still acted on, and node-1
-accesses may then be answered with status 2 for longer. No port accepts or
-offers a transfer while its domain is in reset. After a core reset no domain
-is keyed, so firmware must write every domain's round keys and commit them
-again before its requests can pass.
+accesses may then be answered with status 2 for at most 20 ring cycles after
+the pin rises. No port accepts or offers a transfer while its domain is in
+reset. After a core reset no domain is keyed, so firmware must write every
+domain's round keys and commit them again before its requests can pass. A
+commit uses the round keys that the memories hold, kept ones included.
 
 In A1 a core reset also clears STALE_SEEN, and a ring reset alone keeps it
 (interface specification, section 11.2).
@@ -205,6 +210,11 @@ Mode   ``scan_mode``  ``scan_en``  Clocks
 func   0              0            core 680 ps, ring 5 ns
 shift  1              1            both 10 ns (100 MHz)
 =====  =============  ===========  ========================
+
+``scan_mode`` must be 0 in the func mode, because it holds the slices'
+side-table clock gates open, so every side-table entry is rewritten in every
+cycle and the engine's function is not specified. The top's clock gate is held
+open by ``scan_en``.
 
 Every flop is a mux-D scan flop, spare flops included. Each chain holds flops
 of one clock domain, so no chain needs a lockup latch. The six chains are

@@ -53,7 +53,7 @@ ring_in_data     in   16     ring_clk  north  2.2 ns input delay      ring beat
 ring_out_valid   out  1      ring_clk  north  2.2 ns output delay     ring beat valid
 ring_out_data    out  16     ring_clk  north  2.2 ns output delay     ring beat
 scan_en          in   1      (static)  south                          scan enable, 1 in shift
-scan_mode        in   1      (static)  south                          test mode, 1 in shift
+scan_mode        in   1      (static)  south                          test mode, 1 in shift, 0 in func. It holds the slices' side-table clock gates open, and with it high the engine's function is not specified (plan section 8.5)
 scan_in          in   6      (shift)   south                          chain inputs, chains of plan section 8.5
 scan_out         out  6      (shift)   south                          chain outputs, tied low in the RTL
 ===============  ===  =====  ========  =====  ======================  ========================================
@@ -101,7 +101,7 @@ config_epoch_value    in   12     core_clk  south  new epoch
 config_epoch_ceiling  in   3      core_clk  south  new rights ceiling
 config_close          out  1      core_clk  south  pulse: this slice applied a commit and closed its window
 scan_en               in   1      (static)  south  scan enable
-scan_mode             in   1      (static)  south  test mode
+scan_mode             in   1      (static)  south  test mode, 0 in func. It holds the side-table clock gates open, and with it high the function is not specified
 scan_in               in   1      (shift)   south  chain input
 scan_out              out  1      (shift)   south  chain output, tied low in the RTL
 ====================  ===  =====  ========  =====  ============================================================
@@ -236,6 +236,8 @@ The rules for the ring port are these.
   other type one beat.
 * A frame for another node, and every response frame, passes through unchanged,
   in order, with one ring_clk of latency while the elastic buffer is empty.
+  Otherwise the ring stop sends a buffered beat in every cycle in which it
+  sends no response beat.
 * A request frame for node 1 is removed from the ring and answered by exactly one
   response frame with node 1, whose header carries the status in bits 7:0.
 * A response is inserted only between two frames of the output stream, and only
@@ -245,7 +247,9 @@ The rules for the ring port are these.
   waits for gaps, so the ring master must leave idle cycles.
 * The ring master keeps at most one request to node 1 outstanding. A node-1
   request that completes while an earlier one is unanswered is discarded
-  without a response.
+  without a response. A request is unanswered until the ring_clk edge that
+  samples the last beat of its response on ``ring_out``, and the next request
+  may complete at that edge.
 * On an idle ring, the response header is sampled on ``ring_out`` 5 ring cycles
   after the edge that samples the request's last beat, and 6 with a late
   synchroniser. A read response's data beats follow on the next two cycles. An
@@ -300,6 +304,8 @@ status 1, setting REFUSED and doing nothing, in these cases:
 * any round-key write or commit while COMMIT_PENDING is set,
 * a commit while no window is open.
 
+KEY_DATA keeps its value after a KEY_CMD uses it.
+
 An EPOCH write is an epoch write of the given domain, epoch and ceiling, is never
 refused, and is answered with status 0. EPOCH reads the value last written.
 
@@ -314,16 +320,17 @@ below.
 =====================  ======================================================================
 Port group             During and after a reset
 =====================  ======================================================================
-req_*                  req_ready low while the core reset is asserted. A request accepted before that gets no verdict. A request in the first cycle after the reset ends is accepted and gets hold index 0.
+req_*                  req_ready low while the core reset is asserted. A request accepted before that gets no verdict. req_ready first rises at the fifth core edge after core_rst_n rises (sixth with a late synchroniser), two cycles after the synchronised reset ends, so a request waiting at the port is taken at the sixth edge (seventh). The first request taken gets hold index 0.
 verdict_*              verdict_valid low while the core reset is asserted. A verdict presented and not accepted before is dropped. No verdict of a request accepted before the reset ever appears.
-ring_*                 ring_out_valid low while the ring reset is asserted. Beats arriving then, and the rest of a frame cut by the reset, are lost, and the first beat taken after the pin rises is the one sampled at the fourth ring edge (fifth with a late synchroniser). During a core reset alone the ring stop forwards other frames with no beat lost and answers node-1 requests with status 2, until node 1 serves again 5 to 7 ring cycles after core_rst_n rises.
+ring_*                 ring_out_valid low while the ring reset is asserted. Beats arriving then, and the rest of a frame cut by the reset, are lost, and the first beat taken after the pin rises is the one sampled at the fourth ring edge (fifth with a late synchroniser). During a core reset alone the ring stop forwards other frames with no beat lost and answers node-1 requests with status 2. A node-1 request whose last beat is sampled at the k-th ring edge after core_rst_n rises gets status 2 for k <= 5 and is executed for k >= 8.
 slice ports            every slice output low while the slice's reset is asserted. The top sends no beat, credit or command to a slice before the slice's reset has ended.
 =====================  ======================================================================
 
 An access outstanding when a core reset stops the ring side is answered once,
-with status 2, and a write so answered may have taken effect. An access
-outstanding at a ring reset gets no response. In every case the ring master gets
-at most one response for each request.
+with its own response where that response has already crossed to the ring
+side, and otherwise with status 2. A write answered with status 2 may have
+taken effect. An access outstanding at a ring reset gets no response. In every
+case the ring master gets at most one response for each request.
 
 ==================================
 10 Collisions and ordering
@@ -391,19 +398,20 @@ WINDOW_OPEN to read 0 and starts again.
 ------------------------------------------------
 
 Let t0 be the ring_clk edge that samples the last beat of an EPOCH write for
-domain d. The write reaches the core domain (cycle 0) at most 3 core cycles
-after t0, and the steps that follow are in the specification, section 7.4. For a
-request of domain d the outcome is given below, with times in core cycles after
-t0.
+domain d. The write reaches the core domain at most 3 core cycles after t0, and
+the steps that follow are in the specification, section 7.4. For a request of
+domain d the outcome is given below. A request is accepted at its handshake
+edge, a verdict is first presented at the start of the first cycle in which it
+is valid, and cycle n is t0 plus n core periods.
 
-=========================  ========================  =========================================
-Request accepted           Verdict first presented   Code
-=========================  ========================  =========================================
-before t0                  after cycle 11            exactly 0x40
-before t0                  up to cycle 11            judged with the epoch and ceiling in force when checked, or 0x40
-from t0 to cycle 10        any time                  0x40, or judged with the new epoch and ceiling, order free
-from cycle 11 on           any time                  judged with the new epoch and ceiling, never killed by this write
-=========================  ========================  =========================================
+==========================  ========================  =========================================
+Request accepted            Verdict first presented   Code
+==========================  ========================  =========================================
+before t0                   after cycle 11            exactly 0x40
+before t0                   up to cycle 11            judged with the epoch and ceiling in force when checked, or 0x40
+from t0 to before cycle 11  any time                  0x40, or judged with the new epoch and ceiling, order free
+at or after cycle 11        any time                  judged with the new epoch and ceiling, never killed by this write
+==========================  ========================  =========================================
 
 A verdict already presented stays unchanged until accepted. A killed request
 still waits for its token to return, even when the token is parked or stale
@@ -424,8 +432,10 @@ Because at most one request is outstanding, a read and a write of one register
 execute in the order in which they arrive, and a read returns the value after
 every earlier write. REFUSED is set only by a KEY_CMD write, so it never meets a
 STATUS write in one cycle. STALE_SEEN (A1) can meet a clear in one cycle, and
-section 11.2 gives the outcome. A RELEASED read in the cycle in which a verdict is accepted
-may or may not count it, order free.
+section 11.2 gives the outcome. Every register read returns the register as
+it stood at the start of the core cycle in which the read leaves the command
+FIFO, which starts after the ring_clk edge that samples the read's header and at
+most 3 core cycles after it.
 
 10.8 Simultaneous replay returns
 --------------------------------
@@ -466,9 +476,10 @@ A reset of either domain in any cycle of a command's transfer between the clocks
 never makes the core execute a command twice, nor one that was not sent since
 the FIFOs last ran, because both sides stop both FIFOs before any pointer is
 cleared. A command that the core has already taken executes exactly once. After
-a ring reset it gets no response, and after a core reset it is answered with
-status 2. A command still in the FIFO when either reset stops it is not
-executed.
+a ring reset it gets no response. After a core reset it is answered with its
+own response where that response has already crossed to the ring side, and
+otherwise with status 2. A command still in the FIFO when either reset stops it
+is not executed.
 
 ========================
 11 Stepping A1
@@ -555,7 +566,7 @@ The resets act on STALE_SEEN as listed below.
 Event                              STALE_SEEN
 =================================  ===============================================================
 core reset                         cleared at the first edge of the synchronised core reset and held at 0 while the reset lasts. No verdict is presented then, so none sets it.
-STATUS access during a core reset  answered with status 2, a read with data 0, until node 1 serves again 5 to 7 ring cycles after core_rst_n rises (section 9). A clear then is not executed and is not needed.
+STATUS access during a core reset  answered with status 2, a read with data 0, until node 1 serves again after core_rst_n rises (section 9). A clear then is not executed and is not needed.
 after a core reset                 reads 0 until a verdict with bit 1 is presented. The first verdict follows the first accepted request by its request-to-verdict latency, long after node 1 serves again.
 ring reset alone                   kept, because the register is in the core domain and a ring reset reaches only the ring stop and the ring side of the FIFOs. A clear that the core took before the ring reset executes once without a response, and one still in the FIFO is not executed, so firmware reads STATUS after a ring reset and clears again where needed.
 =================================  ===============================================================

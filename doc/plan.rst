@@ -480,6 +480,10 @@ core_clk    core_clk    0.680 ns         10 ns            all datapath, both lev
 ring_clk    ring_clk    5.0 ns           10 ns            ring stop, ring side of both FIFOs
 ==========  ==========  ===============  ===============  =====================================
 
+Either clock may run slower than its func period, in any ratio. Each reset then
+lasts at least 64 core cycles and 16 ring cycles, and the latencies counted in
+ring cycles in interface sections 7.2 and 9 hold at the func periods only.
+
 Timing is closed at SS, 0.63 V and 100 C, and hold also at FF, with 20 ps setup
 and 8 ps hold uncertainty. The memories have typical timing only and are derated
 by 10%, so the 256x32 gives read data 240 ps after the clock.
@@ -503,10 +507,12 @@ synchronised reset is asserted, so no port accepts or offers a transfer from the
 edge at which reset takes effect. The slices take the top's synchronised core
 reset on their ``core_rst_n`` port and register it once more inside.
 
-Both clocks must run during either reset. A pin held low for at least two
-periods of its clock, but less than the minimum of section 8.4, is still acted
-on and the handshake still completes, but node-1 accesses after the reset may
-then be answered with status 2 for longer. A shorter pulse may be missed.
+Both clocks must run during either reset. Outside the resets ``ring_clk`` may
+stop. Core traffic goes on, and the ring stop resumes when the clock returns.
+A pin held low for at least two periods of its clock, but less than the minimum
+of section 8.4, is still acted on and the handshake still completes, but node-1
+accesses after the reset may then be answered with status 2 for at most 20 ring
+cycles after the pin rises. A shorter pulse may be missed.
 
 The FIFO pointers are never cleared by a domain's own reset. On either reset both
 sides first stop reading and writing both FIFOs. The core side raises ``flush``
@@ -528,7 +534,7 @@ The effect of each reset on its own is given below.
 ==========  ====================================================================
 Reset       Effect
 ==========  ====================================================================
-core alone  Every core register is cleared: no request is held, every request accepted before the reset gets no verdict, no verdict is presented, no window is open, no domain is keyed, and REFUSED, KEY_DATA, EPOCH, RELEASED and SCRATCH read 0. The first request after reset gets hold index 0. Memory contents (round keys, epochs, hold buffer, replay queue) are kept but unused until written. The ring stop keeps forwarding other frames. A node-1 access outstanding when the ring side stops is answered with status 2, and a write so answered may have taken effect. Node-1 requests get status 2 until the core is out of reset and the handshake has completed.
+core alone  Every core register is cleared: no request is held, every request accepted before the reset gets no verdict, no verdict is presented, no window is open, no domain is keyed, and REFUSED, KEY_DATA, EPOCH, RELEASED and SCRATCH read 0. The first request taken after reset gets hold index 0. Memory contents (round keys, epochs, hold buffer, replay queue) are kept but unused until written. A commit after a core reset uses the round keys that the memories hold, kept ones included. The ring stop keeps forwarding other frames. A node-1 access outstanding when the ring side stops is answered once, with its own response where that response has already crossed to the ring side, and otherwise with status 2. A write answered with status 2 may have taken effect. Node-1 requests get status 2 until the core is out of reset and the handshake has completed.
 ring alone  The ring stop returns to idle, with no frame in progress and an empty elastic buffer, and ``ring_out_valid`` is low while the reset lasts. Beats arriving during the reset are lost. The outstanding access and its response are lost. A command that the core had already taken executes exactly once and its response is discarded, and a command still in the FIFO is not executed. Core state (windows, keys, epochs, traffic, RELEASED, SCRATCH) is kept.
 both        Both of the above. The FIFOs run again when both are out of reset.
 ==========  ====================================================================
@@ -585,9 +591,15 @@ edge (fifth with a late synchroniser), and earlier beats are dropped.
 After a core reset the core side clears and holds its pointers until its own
 reset ends, and only then lowers ``flush``. The ring side resumes three ring
 cycles after it sees ``flush`` low, so node 1 serves again 5 to 7 ring cycles
-after ``core_rst_n`` rises, and answers with status 2 until then.
-A request at ``req_data`` in the first core cycle after that reset ends is
-accepted normally.
+after ``core_rst_n`` rises, and answers with status 2 until then. A node-1
+request whose last beat is sampled at the k-th ring edge after ``core_rst_n``
+rises gets status 2 for k <= 5 and is executed for k >= 8.
+
+The ingress clears its ready register with the datapath's copy of the reset,
+which ends one cycle after the synchronised reset. ``req_ready`` first rises at
+the fifth core edge after ``core_rst_n`` rises (sixth with a late
+synchroniser), two cycles after the synchronised reset ends, so a request
+waiting at the port is taken at the sixth edge (seventh).
 
 The slice's reset follows the top's through the registers between them, at most
 two core cycles. The top's pipeline from the request port to a dispatch link is
@@ -607,10 +619,12 @@ shift  1           1        both 10 ns
 =====  ==========  =======  ===================================================
 
 Every flop is a mux-D scan flop, and every chain holds flops of one clock
-domain only, so no chain needs a lockup latch. Clock gates are held open by
-``scan_en`` during shift. ``scan_mode`` marks test mode for the constraints and
-the chip's test controller, and the A0 logic does not use it. The spare flops are in the chains. The chains are
-stitched by location after placement, and ``scan_out`` is tied low in the RTL.
+domain only, so no chain needs a lockup latch. The top's clock gate is held
+open by ``scan_en``, and the slices' side-table clock gates by ``scan_mode``.
+``scan_mode`` must be 0 in the func mode, because with it high every side-table
+entry is rewritten in every cycle, and the engine's function is not specified
+then. The spare flops are in the chains. The chains are stitched by location
+after placement, and ``scan_out`` is tied low in the RTL.
 The top has six chains, listed below.
 
 =====  ================================  ==========
@@ -628,10 +642,10 @@ Chain  Flops                             Clock
 9.1 Latency
 -----------
 
-A request that meets no contention takes 147 core cycles from its handshake at
-the request port to its verdict's handshake at the verdict port, as budgeted
-below. The requirement is at most 160 cycles, and any pipeline register added in
-closure comes out of the remaining 13.
+A request that meets no contention takes 147 or 148 core cycles from its
+handshake at the request port to its verdict's handshake at the verdict port.
+The steps are budgeted below. The requirement is at most 160 cycles, and any
+pipeline register added in closure comes out of the remaining 12.
 
 ===============================================  ======
 Step                                             Cycles

@@ -465,8 +465,8 @@ module tve_tb;
     join_none
   endtask
 
-  // A request waiting at the port is taken in the first cycle after the
-  // synchronised reset ends, three to four edges after the pin rises.
+  // A request waiting at the port is taken at the sixth core edge after the
+  // pin rises, the seventh with a late synchroniser.
   task automatic check_first_request(input longint requests);
     while (u_score.accepted_requests == requests && cycle - core_release < 40)
       @(posedge core_clk);
@@ -1063,8 +1063,9 @@ module tve_tb;
   endtask
 
   // An access outstanding when a core reset stops the ring side, about 5
-  // ring cycles after the pin falls, is answered once and with status 2.
-  // A response seen 8 ring cycles after the pin fell was made after the stop.
+  // ring cycles after the pin falls, is answered once, with its own response
+  // if that has already crossed and otherwise with status 2. A response seen
+  // 8 ring cycles after the pin fell was made after the stop.
   task automatic check_outstanding_answer(input logic got, input logic [7:0] status, input string what);
     if (!got || !(status == STATUS_OK || status == STATUS_RESET))
       fail($sformatf("%s: got %0b status %0d", what, got, status));
