@@ -9,9 +9,9 @@ export SIMULATOR
 
 
 .PHONY: checks scan-shift scan-shift-slice scan-shift-top x-check x-check-slice \
-	x-check-top x-check-netlist flat-timing flow-gate
+	x-check-top x-check-netlist flat-timing flow-gate handshake-proof
 
-checks: scan-shift x-check x-check-netlist flat-timing equivalence
+checks: scan-shift x-check x-check-netlist flat-timing equivalence handshake-proof
 
 # ----------------------------------------------------------------------------
 # Scan shift through every chain
@@ -38,6 +38,19 @@ x-check-top:
 x-check-netlist:
 	SIM_THREADS=$(CHECK_THREADS) BUILD=$(CURDIR)/$(BUILD) scripts/x_check.sh tve_slice --netlist
 	SIM_THREADS=$(CHECK_THREADS) BUILD=$(CURDIR)/$(BUILD) scripts/x_check.sh tve_top --netlist
+
+# ----------------------------------------------------------------------------
+# Reset handshake's held state, proved and refuted
+# ----------------------------------------------------------------------------
+# The short task is expected to fail, and the model checker exits 0 only when
+# each task ends as expected.
+handshake-proof:
+	@for task in hold short; do \
+		rm -rf $(BUILD)/checks/handshake_$$task; mkdir -p $(BUILD)/checks; \
+		sby -f -d $(BUILD)/checks/handshake_$$task tests/formal/tve_handshake.sby $$task \
+			> $(BUILD)/checks/handshake_$$task.log 2>&1 || { tail -20 $(BUILD)/checks/handshake_$$task.log; exit 1; }; \
+		grep DONE $(BUILD)/checks/handshake_$$task.log; \
+	done
 
 # ----------------------------------------------------------------------------
 # Flat timing, both corners and modes

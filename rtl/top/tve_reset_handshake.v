@@ -27,6 +27,9 @@ module tve_reset_handshake (
     reg        flush;
     wire       request_seen;
     wire       ack_seen;
+    wire       stopped_in_reset;
+    reg  [2:0] stopped_history;
+    wire       hold_outright;
 
     reg        ring_stopped;
     reg        ring_running;
@@ -85,9 +88,21 @@ module tve_reset_handshake (
                 core_state_next = CORE_STOP;
             end
         endcase
+
+        // Every state reaches HOLD within three cycles of core reset with the
+        // ring stop acknowledged, so HOLD is then set outright. This changes
+        // no reachable state, but gives a start state that is unknown in
+        // gate-level simulation a known value before the reset ends.
+        if (hold_outright) begin
+            core_state_next = CORE_HOLD;
+        end
     end
 
+    assign stopped_in_reset = core_reset & ack_seen;
+    assign hold_outright = stopped_in_reset & (&stopped_history);
+
     always @(posedge core_clk) begin
+        stopped_history <= {stopped_history[1:0], stopped_in_reset};
         core_state <= core_state_next;
         flush <= (core_state_next == CORE_STOP) | (core_state_next == CORE_CLEAR) | (core_state_next == CORE_HOLD);
     end
