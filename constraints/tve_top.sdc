@@ -45,6 +45,17 @@ set scan_level [expr {$mode eq "shift" ? 1 : 0}]
 set_case_analysis $scan_level [get_ports scan_mode]
 set_case_analysis $scan_level [get_ports scan_en]
 
+# With SE held at 1 the timer passes no clock edge through a clock gate, and
+# its registers would go untimed in shift. The gate's clock arc does not
+# depend on SE, so every clock gate's SE is held at 0 in shift instead.
+if {$mode eq "shift"} {
+    foreach gate [get_cells -hierarchical *] {
+        if {[get_property $gate is_clock_gate]} {
+            set_case_analysis 0 [get_pins [get_full_name $gate]/SE]
+        }
+    }
+}
+
 # ----------------------------------------------------------------------------
 # Derates
 # ----------------------------------------------------------------------------

@@ -133,6 +133,13 @@ for corner in "${corners[@]}"; do
             continue
         fi
         echo "$result ($seconds s)"
+        registers=$(grep -E "^FLAT_REGISTERS $corner $mode " "$log")
+        echo "$registers"
+        read -r _ _ _ _ total _ clocked <<< "$registers"
+        if [ -z "$registers" ] || [ "$total" -eq 0 ] || [ "$clocked" -ne "$total" ]; then
+            echo "FLAT FAIL $corner $mode (registers without a clock, see $log)"
+            verdict=1
+        fi
         read -r _ _ _ _ setup_wns _ setup_tns _ hold_wns _ hold_tns <<< "$result"
         if awk -v s="$setup_wns" -v h="$hold_wns" 'BEGIN { exit !(s < 0 || h < 0) }'; then
             verdict=1

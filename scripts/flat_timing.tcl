@@ -65,6 +65,11 @@ report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -d
 report_check_types -max_delay -min_delay -violators
 report_parasitic_annotation
 
+# Every register must be clocked in both modes, also behind a clock gate.
+set registers [llength [all_registers -edge_triggered]]
+set clocked [llength [all_registers -edge_triggered -clock [all_clocks]]]
+puts [format "FLAT_REGISTERS %s %s registers %d clocked %d" $corner $mode $registers $clocked]
+
 set setup_wns [worst_slack -max]
 set hold_wns  [worst_slack -min]
 set setup_tns [total_negative_slack -max]
