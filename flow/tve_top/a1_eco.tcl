@@ -171,10 +171,11 @@ gate stale_set_n nand {A verdict_valid_repeat2 B stale_code_repeat2} -anchor loa
 gate stale_held_n oai {A1 stale_seen A2 ~stale_set_n B1 ~core_reset B2 0}
 gate stale_seen_next aoi [list A1 stale_set_n A2 $clear_at_flop B1 stale_held_n B2 1]
 
-# Read path into the response word's bit 17
+# Read path into the response word's bit 17. A0's read multiplexer gives
+# the latest input, so the gate goes beside the register that it drives.
 gate status_read_n nand {A status_address B stale_seen}
 gate read_taken_n nand {A take B ~write}
-gate read_word17_a1 oai {A1 ~read_word17 A2 0 B1 status_read_n B2 read_taken_n}
+gate read_word17_a1 oai {A1 ~read_word17 A2 0 B1 status_read_n B2 read_taken_n} -anchor loads
 connect u_control.u_reg_block.response_word\[17\] D read_word17_a1
 
 # ----------------------------------------------------------------------------
