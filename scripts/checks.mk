@@ -45,7 +45,7 @@ x-check-netlist:
 # The short task is expected to fail, and the model checker exits 0 only when
 # each task ends as expected.
 handshake-proof:
-	@for task in hold short; do \
+	@for task in hold short flush; do \
 		rm -rf $(BUILD)/checks/handshake_$$task; mkdir -p $(BUILD)/checks; \
 		sby -f -d $(BUILD)/checks/handshake_$$task tests/formal/tve_handshake.sby $$task \
 			> $(BUILD)/checks/handshake_$$task.log 2>&1 || { tail -20 $(BUILD)/checks/handshake_$$task.log; exit 1; }; \

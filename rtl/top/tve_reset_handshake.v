@@ -25,6 +25,7 @@ module tve_reset_handshake (
     reg  [2:0] core_state;
     reg  [2:0] core_state_next;
     reg        flush;
+    wire       flush_next;
     wire       request_seen;
     wire       ack_seen;
     wire       stopped_in_reset;
@@ -101,10 +102,19 @@ module tve_reset_handshake (
     assign stopped_in_reset = core_reset & ack_seen;
     assign hold_outright = stopped_in_reset & (&stopped_history);
 
+    // Flush is high in STOP, CLEAR and HOLD. Every state moves to one of
+    // them under core reset, so the reset sets flush directly, which gives
+    // flush a known value in gate-level simulation from an unknown state.
+    assign flush_next = core_reset
+                      | (core_state == CORE_STOP)
+                      | (core_state == CORE_CLEAR)
+                      | ((core_state == CORE_RUN) & request_seen)
+                      | (core_state > CORE_RELEASE);
+
     always @(posedge core_clk) begin
         stopped_history <= {stopped_history[1:0], stopped_in_reset};
         core_state <= core_state_next;
-        flush <= (core_state_next == CORE_STOP) | (core_state_next == CORE_CLEAR) | (core_state_next == CORE_HOLD);
+        flush <= flush_next;
     end
 
     assign core_run = (core_state == CORE_RUN) & ~core_reset;
