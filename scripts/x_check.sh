@@ -4,6 +4,7 @@
 # ============================================================================
 # usage: x_check.sh LEVEL [--netlist] [--rtl DIR] [--define NAME] [--work DIR]
 # The simulator command comes from $SIMULATOR (tools/simulate.sh by default).
+# Each run holds the core and ring reset pins for the lengths in $X_RESETS.
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -75,19 +76,35 @@ mkdir -p "$work"
             ls "$rtl/$directory"/*.v || fail "no RTL in $rtl/$directory"
         done
     fi
+    echo "$root/tb/tve_tb_pkg.sv"
     echo "$root/tb/xcheck/$bench.sv"
 } > "$work/files.f"
 grep -E '_final|_place' "$work/files.f" | sed 's/^/INFO netlist /'
 
-# Simulation
-"$simulator" $bench "$work/files.f" "${defines[@]}" > "$work/x.log" 2>&1
-status=$?
-grep -E '^(X |X at)' "$work/x.log"
+# Simulation at the shortest and at odd reset lengths (core:ring cycles)
+resets=${X_RESETS:-64:16 127:25 97:19}
+runs=0
+failed=0
+for pair in $resets; do
+    runs=$((runs + 1))
+    core=${pair%:*}
+    ring=${pair#*:}
+    log=$work/x_${core}_$ring.log
+    echo "INFO reset core $core ring $ring"
+    "$simulator" $bench "$work/files.f" "${defines[@]}" +core_reset=$core +ring_reset=$ring > "$log" 2>&1
+    status=$?
+    grep -E '^(X |X at)' "$log"
+    if [ $status -ne 0 ]; then
+        grep -iE 'error' "$log" | head -5
+        echo "X FAIL ($level $view, reset $core:$ring, simulator exited with $status, see $log)"
+        failed=1
+    elif ! grep -qx "X PASS $level" "$log"; then
+        echo "X FAIL ($level $view, reset $core:$ring, see $log)"
+        failed=1
+    fi
+done
 
 # Verdict
-if [ $status -ne 0 ]; then
-    grep -iE 'error' "$work/x.log" | head -5
-    fail "$level $view, simulator exited with $status, see $work/x.log"
-fi
-grep -qx "X PASS $level" "$work/x.log" || fail "$level $view, see $work/x.log"
+[ $runs -gt 0 ] || fail "$level $view, no reset lengths in X_RESETS"
+[ $failed -eq 0 ] || exit 1
 echo "X PASS $level $view"
