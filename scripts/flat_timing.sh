@@ -146,5 +146,5 @@ for corner in "${corners[@]}"; do
         fi
     done
 done
-[ $verdict -eq 0 ] || fail "negative slack or a run without result, see $work"
+[ $verdict -eq 0 ] || fail "negative slack, registers without a clock or a run without result, see $work"
 echo "FLAT PASS"

@@ -65,10 +65,18 @@ report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -d
 report_check_types -max_delay -min_delay -violators
 report_parasitic_annotation
 
-# Every register must be clocked in both modes, also behind a clock gate.
-set registers [llength [all_registers -edge_triggered]]
-set clocked [llength [all_registers -edge_triggered -clock [all_clocks]]]
-puts [format "FLAT_REGISTERS %s %s registers %d clocked %d" $corner $mode $registers $clocked]
+# Every register's clock pin must be reached by a clock edge in both modes,
+# also behind a clock gate. A register that no edge reaches is neither timed
+# nor reported as unconstrained, and all_registers -clock still lists it.
+set clock_pins [all_registers -edge_triggered -clock_pins]
+set clocked 0
+foreach pin $clock_pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne "-INF" && $arrival ne "INF"} {
+        incr clocked
+    }
+}
+puts [format "FLAT_REGISTERS %s %s registers %d clocked %d" $corner $mode [llength $clock_pins] $clocked]
 
 set setup_wns [worst_slack -max]
 set hold_wns  [worst_slack -min]
