@@ -142,8 +142,8 @@ for {set pair 0} {$pair < $pairs} {incr pair} {
     set clear_at_flop clear_repeat$pair
 }
 
-# Sticky bit: next = ~reset & (set | stale) & (set | ~clear), so that the
-# clear, the latest input, passes one gate
+# Sticky bit: next = ~reset & (set | (stale & ~clear)), so that the set,
+# the latest input, passes only its NAND and the AOI into the flop
 gate stale_seen flop {D stale_seen_next} -instance $stale_flop
 # The set gate's two inputs come from the verdict port's BUFx3 buffers at
 # the east edge, about 225 um of wire from the flop. As one wire on M4 each
@@ -168,8 +168,8 @@ foreach signal {verdict_valid stale_code} {
     }
 }
 gate stale_set_n nand {A verdict_valid_repeat2 B stale_code_repeat2} -anchor loads
-gate stale_held_n oai {A1 stale_seen A2 ~stale_set_n B1 ~core_reset B2 0}
-gate stale_seen_next aoi [list A1 stale_set_n A2 $clear_at_flop B1 stale_held_n B2 1]
+gate stale_kept_n nand [list A stale_seen B ~$clear_at_flop]
+gate stale_seen_next aoi {A1 stale_set_n A2 stale_kept_n B1 core_reset B2 1}
 
 # Read path into the response word's bit 17. A0's read multiplexer gives
 # the latest input, so the gate goes beside the register that it drives.
