@@ -136,9 +136,12 @@ value() {
 
 # Warnings while the SDC is read are commands that matched nothing or
 # could not be applied.
+# STA-1521 reports a constraint that overrides a propagated constant, as the
+# shift section does on every clock gate's SE, and is not an unmatched name.
 sdc_warnings() {
     awk '/^GATE_SDC_BEGIN/ { inside = 1; next }
          /^GATE_SDC_END/   { inside = 0; done = 1 }
+         inside && /STA-1521/ { next }
          inside && /(^\[WARNING|^Warning)/ { count++; print "GATE_ITEM " $0 > "/dev/stderr" }
          END { if (done) print count + 0 }' "$work/$1.log"
 }
