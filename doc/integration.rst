@@ -198,6 +198,11 @@ commit uses the round keys that the memories hold, kept ones included.
 In A1 a core reset also clears STALE_SEEN, and a ring reset alone keeps it
 (interface specification, section 11.2).
 
+Many registers take no reset. A gate-level simulation of the hand-off
+netlists that starts with every register unknown must hold both pins low
+together for their minimum lengths, after which no control output is
+unknown, with traffic as without (the X check, ``make x-check-netlist``).
+
 6 Scan
 ======
 

@@ -235,27 +235,33 @@ Test                                 What it checks
 These scripts cover what sign-off does not measure. Each was seen to fail on a
 broken input, kept under ``tests/``.
 
-=============================  ==========================================================  ================
+=============================  ==========================================================  ===================
 Check                          What it does                                                Make target
-=============================  ==========================================================  ================
+=============================  ==========================================================  ===================
 floorplan and scan targets     utilization, outline, keep-out, pin sides, macros, layers,  CI
                                channels, spares, SLVT share, chains
 flow gate                      unconstrained endpoints, unmatched constraints, illegal     ``flow-gate``
                                macros, supplies, unrouted nets, router markers, slack
 scan shift                     a pattern through every chain of both levels' netlists      ``scan-shift``
-X check                        no control output unknown after reset, four-state           ``x-check``
-flat timing                    both levels' netlists and parasitics flat, SS and FF        ``flat-timing``
+X check                        four-state from unknown registers: both resets, then        ``x-check``
+                               node-1 accesses, a rekey over the ring and 32 requests
+                               (slice: config link and 32 tokens), at three reset
+                               lengths; no control output unknown after the resets
+handshake proof                the reset handshake's HOLD set outright changes no          ``handshake-proof``
+                               reachable state, and flush equals its state rule
+flat timing                    both levels' netlists and parasitics flat, SS and FF,       ``flat-timing``
+                               func and shift, every register reached by a clock
 clock report                   latency, skew, port-register spread, tree slew at SS, TT    ``clock-report``
                                and FF against 60 ps
 equivalence                    last netlist of each level against its RTL                  ``equivalence``
 layout XOR                     A0 against A1 on every GDS layer below V1                   ``layout-xor``
 spare use                      spare cells whose pins an A1 change moved, at most 30       ``a1-spares``
 A1 layout compare              cells, pins, supplies and unchanged nets of A1 against A0   ``a1-layout-check``
-=============================  ==========================================================  ================
+=============================  ==========================================================  ===================
 
-The results of the A0 checks on the last whole run are given in
-``runs/R13_make_signoff.rst``, section 2, and those of the A1 checks in
-section 6 below.
+The results of the checks of both steppings on the last layouts are given
+in ``runs/R23_reset_handshake.rst``, section 4, and those of the A1 checks
+also in section 6 below.
 
 6 Stepping A1
 =============
@@ -403,67 +409,51 @@ sign-off's slack check.
 6.7 Results and open items
 --------------------------
 
-Run R19 (``runs/R19_make_signoff.rst``) built both steppings from a new
-clone at commit 2ccde22 and signed off both A1 levels. Run R20
-(``runs/R20_a1_clock_spacing.rst``) rebuilt A1 from commit 6117742, whose
-ECO routing session holds the clock nets' wider spacing (below), on R19's A0
-databases, and ran both A1 levels, their release runs and the A1 own checks
-again. Run R21 (``runs/R21_make_signoff.rst``) built both steppings from a
-new clone at commit c05b02c, whose flow is that of 6117742, rebuilt all four
-layouts byte-equal to R19's and R20's, and read the same own-check and
-A1 timing figures. Run R22 (``runs/R22_release_runs.rst``) made the release
-runs of ``tve_top``, ``tve_slice_a1`` and ``tve_top_a1`` on R21's build;
-all three passed. The figures below are R20's. The timing figures are the project's own
-timer runs (``make a1-timing``), worst slack over the level and, in the last
-column, through the ECO's nets.
+Run R23 (``runs/R23_reset_handshake.rst``) rebuilt both steppings after the
+reset handshake change, which placed the A0 top anew, and signed off both A1
+levels on the A1 ECO of those layouts. The A1 slice's figures equal those of
+R19 and R20, whose layout it keeps. The timing figures below are the
+project's own timer runs (``make a1-timing``) on R23's layouts, worst slack
+over the level and, in the last column, through the ECO's nets.
 
 ==================================  ==================  ==================
 Figure                              A1 slice            A1 top
 ==================================  ==================  ==================
-setup at SS, func (TNS)             +5.6 ps (0)         +7.5 ps (0)
-setup of the ECO's own path, SS     +62.2 ps            +14.9 ps
-setup at SS, shift                  +9,325.6 ps         +70.7 ps
-hold at FF, func / shift            +10.0 / +8.6 ps     +12.3 / +12.3 ps
-spare cells used, limit 30          21                  26
+setup at SS, func (TNS)             +5.6 ps (0)         +13.8 ps (0)
+setup of the ECO's own path, SS     +62.2 ps            +21.5 ps
+setup at SS, shift                  +9,325.6 ps         +43.3 ps
+hold at FF, func / shift            +10.0 / +10.0 ps    +12.3 / +12.3 ps
+spare cells used, limit 30          21                  23
 layout XOR below V1                 empty               empty
 A1 layout compare                   pass                pass
 scan shift, X check, equivalence    pass                pass
-flat timing, SS setup / FF hold     +5.6 / +8.1 ps      (whole block)
+flat timing, SS setup / FF hold     +5.6 / +5.8 ps      (whole block)
 clock report                        pass                fails (see below)
 ==================================  ==================  ==================
 
-The A1 slice ended in ``SIGNOFF PASS tve_slice_a1: 29 passed``, its layout
-equal to R19's. Its frozen check found no change outside the listed nets,
-its equiv check proved all 15,769 registers and 51 outputs equal to A1's
-resynthesized netlist, and its bench, coverage (100% of lines and branches),
-mutants (100% and 95%) and gate simulation passed with the A1 bench and
-model. The A1 top ended in ``SIGNOFF PASS tve_top_a1: 30 passed``, with its
-frozen, levels and equiv checks passing, and +4.7 ps of setup at SS in
-sign-off's slack check. The A1 bench's figures are 1000 verdicts per 1000
-cycles and 148 cycles of uncontended latency at both A1 levels.
+The sign-off runs of both A1 levels on R23's layouts had not ended when
+this was written (``runs/R23_reset_handshake.rst``, section 6). The A1
+top's second run passed 17 checks, its frozen, slack and bench checks
+among them, with +11.3 ps of setup at SS.
 
 The A1 top's clock report fails on the ring clock's root input only, as
-A0's does (``signoff/pending``). In R19 it also failed on the core clock
-buffer ``clkbuf_4_1__f_core_clk``, whose input read 61.8 ps at SS against
-57.9 ps in A0: the ECO's set-input wires on M6 ran beside its input net at
-the layer's least spacing, since the routing session holds A0's nets as
-special wires without their wider rules. The routing session now surrounds
-each held net that has a wider rule with blockages as wide as the rule's
-extra spacing, removed before the marker check, and the same pin reads
-58.0, 52.0 and 49.5 ps at SS, TT and FF in R20.
+A0's does (``signoff/pending``). Its core tree reads 59.6, 52.0 and 48.5 ps
+at SS, TT and FF. The routing session surrounds each held net that has a
+wider rule with blockages as wide as the rule's extra spacing, removed
+before the marker check, so that the ECO's wires keep the clock nets'
+spacing.
 
-The set path of the sticky bit went through three layouts (runs R16 and
-R18): as one wire from the port's buffer its gate input had 0.45 ns of slew
-against Liberty's 0.32 ns; the adopted layout repeats each input with two
-spare inverters late on the way, routed on M6-M7, with at most 259 ps of
-slew in the flow's timer and +19.2 ps of setup at SS in R18's layout, and
-+14.9 ps in R20's, whose set-input wires keep the clock nets' spacing.
+The set path of the sticky bit repeats each input with two spare inverters
+late on the way from the verdict port's buffers, routed on M6-M7 (runs R16
+and R18). The next state is formed as ``~reset & (set | (stale & ~clear))``,
+so that the set passes only its NAND and the AOI into the flop, and the
+path reads +21.5 ps at SS in the own timer on R23's layout. The STATUS bit
+17 read gate is placed beside the register that it drives.
 
 The unit tests of ``make a1-unit`` (verdict unit, register block and
-control, each PASS), the layout compare's bad-input cases
-(``make a1-compare-test``, 7 of 7 caught) and the XOR's own test
-(``make layout-xor-test``, 11 passed) were run again at commit 6117742
-on R20's build, beside R20's release run and not inside a sign-off run.
+control, each PASS), the bad-input cases of the layout compare and spare
+count (``make a1-compare-test``, 7 of 7 cases as expected) and the XOR's own test
+(``make layout-xor-test``, 11 passed) were run again on R23's A1 tree.
 
 7 Known weaknesses
 ==================
@@ -491,3 +481,8 @@ with 93.3% and 90.0%.
 Sign-off's DRC check sees a fixed fifth of each die's 10 um windows. Run
 R22 lists the further draws made with ``--seed``; the remaining windows
 have not been checked.
+
+The handshake proof starts from zeros. A power-up state that no sequence
+from zeros reaches is covered by the X check alone, which shows that the
+resets bring every control output to a known value, not that HOLD set
+outright equals the machine's own next state there.

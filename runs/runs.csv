@@ -35,3 +35,7 @@ R21,tve_top_a1,c05b02c,make signoff,4.7,0,11.6,0,0,162587,54896,SIGNOFF PASS tve
 R22,tve_top,c05b02c,release,4.4,0,11.6,0,0,162587,54988,release run on R21's build: SIGNOFF PASS (30; lock 2 of 2; record 18 of 18); 104 min beside the A1 slice's release
 R22,tve_top_a1,c05b02c,release,4.7,0,11.6,0,0,162587,54896,release run on R21's build: SIGNOFF PASS (31; lock 1 of 1; record 18 of 18; frozen 10 of 10); 116 min
 R22,tve_slice_a1,c05b02c,release,12.5,0,10.1,0,0,25605,56886,release run on R21's build at two jobs (a run at six stopped by the memory guard beside the A0 top's): SIGNOFF PASS (30; record 17 of 17); mutants 93.3%/90.0% at release
+R23,tve_top,abaf4bc,final,3.0,0,12.3,0,0,162587,n/a,top placed anew after the reset handshake change: -4.7 ps at the verdict clock gate's enable before its SLVT swap; own clock report 63.2 ps at SS on clknet_5_1_0_core_clk
+R23,tve_top_a1,0111050,eco,-1.6,-1.6,12.3,n/a,0,162587,n/a,A1 sticky bit's set through inverter OAI and AOI on the new A0 top (read gate placed by its load: was -33.9); not adopted
+R23,tve_slice,abaf4bc,signoff,17.1,0,10.5,0,0,25605,56954,SIGNOFF PASS tve_slice (28; lock PASS); layout unchanged by the handshake and shift-constraint changes; flat shift timing now reaches all 78309 registers
+R23,tve_top,0111050,signoff,12.2,0,11.3,0,0,162587,54860,SIGNOFF PASS tve_top (29; lock PASS); SLVT verdict clock gate and tree-buffer twins in the ECO stage; X check with traffic passes on the netlist
