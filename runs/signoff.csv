@@ -21,7 +21,7 @@ tve_slice_a1,cell_area_um2,10519.6
 tve_slice_a1,core_area_um2,25604.8
 tve_slice_a1,die_area_um2,25604.8
 tve_slice_a1,excepted_endpoints,0
-tve_slice_a1,exceptions,2
+tve_slice_a1,exceptions,3
 tve_slice_a1,hold_slack_ns,0.010135
 tve_slice_a1,period_ns,0.68
 tve_slice_a1,power_mw,65.5931
