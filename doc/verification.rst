@@ -431,10 +431,11 @@ flat timing, SS setup / FF hold     +5.6 / +5.8 ps      (whole block)
 clock report                        pass                fails (see below)
 ==================================  ==================  ==================
 
-The sign-off runs of both A1 levels on R23's layouts had not ended when
-this was written (``runs/R23_reset_handshake.rst``, section 6). The A1
-top's second run passed 17 checks, its frozen, slack and bench checks
-among them, with +11.3 ps of setup at SS.
+Run R24 (``runs/R24_a1_signoff.rst``) built both steppings again from the
+same sources in an empty build folder and signed off the A1 levels there:
+``tve_slice_a1`` SIGNOFF PASS with +12.5 ps of setup at SS and +10.1 ps of
+hold at FF, and ``tve_top_a1`` SIGNOFF PASS with +11.3 ps and +11.3 ps, its
+frozen check passed on the exception list of the A0 placement.
 
 The A1 top's clock report fails on the ring clock's root input only, as
 A0's does (``signoff/pending``). Its core tree reads 59.6, 52.0 and 48.5 ps

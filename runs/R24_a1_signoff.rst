@@ -11,7 +11,7 @@ runs were stopped by the memory guard beside other jobs, and the A1 top's
 levels check waits for the slice's report. This run rebuilt both steppings
 from commit b11d423 (R23's sources; no source changed) in an empty build
 folder on another machine of the same kind, ran the A0 own checks again,
-and ran the A1 levels' sign-off one at a time.
+and signed off the A1 levels one at a time.
 
 1 How it ran
 ============
@@ -31,7 +31,8 @@ build of both steppings    b11d423        HANDOFF PASS, A0 and A1 (18 views each
 A0 own checks              b11d423        as section 3
 ``tve_slice_a1`` sign-off  b11d423        SIGNOFF PASS, 29 passed (10:40 to 12:40,
                                           8 jobs)
-``tve_top_a1`` sign-off    b11d423        run going at this record's commit
+``tve_top_a1`` sign-off    b11d423        SIGNOFF PASS, 30 passed (14:37 to 16:11,
+                                          10 jobs)
 ``tve_slice`` sign-off     b11d423        stopped after 7 passes (14:23 to 15:07,
                                           3 jobs), below
 =========================  =============  ==========================================
@@ -96,6 +97,8 @@ Level, mode       SS setup / hold   TT setup / hold      FF setup / hold
 ================  ================  ===================  ===================
 A1 slice, func    +12.5 / +29.6     +198.7 / +18.9       +264.0 / +10.1
 A1 slice, shift   +9332.5 / +29.6   +9518.7 / +18.9      +9584.0 / +10.1
+A1 top, func      +11.3 / +30.6     +98.9 / +18.5        +142.1 / +11.3
+A1 top, shift     +53.1 / +30.6     +254.7 / +18.5       +362.9 / +11.3
 ================  ================  ===================  ===================
 
 R23's A1 slice runs, which passed their slack check, read FF setup +240.3
@@ -111,6 +114,15 @@ release by the slice's own bench, as R21 and R22 found), clock pin slew
 29.6 ps at TT, port skew 5.7 ps, DRC 0 markers on the deck's fixed 55 of
 275 windows, and the bench's 1000 tokens per 1000 cycles and 148-cycle
 latency. ``exceptions`` reads 3 in ``runs/signoff.csv`` (2 in R21).
+
+The A1 top's slack equals that of R23's second A1 top run, which had
+passed its slack check. Other figures of its report: frozen 10 of 10 on the
+exception list of commit 8bb846a (46 M1 changes allowed), static IR 0.994%
+(VDD) and 1.309% (VSS), power 329.7 mW, lines 98.5% and branches 97.9%,
+mutants 30 of 30 and 19 of 20, clock pin slew 38.1 ps at TT, core port
+skew 22.2 ps at SS, DRC 0 markers on the deck's fixed fifth of the
+windows, bench 1000 tokens per 1000 cycles and 148 cycles, and the levels
+check passed on this run's A1 slice report.
 
 5 Not run or left open
 ======================

@@ -41,3 +41,4 @@ R23,tve_slice,abaf4bc,signoff,17.1,0,10.5,0,0,25605,56954,SIGNOFF PASS tve_slice
 R23,tve_top,0111050,signoff,12.2,0,11.3,0,0,162587,54860,SIGNOFF PASS tve_top (29; lock PASS); SLVT verdict clock gate and tree-buffer twins in the ECO stage; X check with traffic passes on the netlist
 R24,tve_slice_a1,b11d423,signoff,12.5,0,10.1,0,0,25605,56886,SIGNOFF PASS tve_slice_a1 (29; lock PASS); both steppings rebuilt in an empty build folder from b11d423; FF setup +264.0 (R23 +240.3)
 R24,tve_top,b11d423,final,12.4,0,12.3,n/a,0,162587,n/a,A0 top built again in an empty folder: 67105 cells and 10721.1 um2 and flat timing equal to R23; picture differs from the committed one in 1218 pixels
+R24,tve_top_a1,b11d423,signoff,11.3,0,11.3,0,0,162587,54887,SIGNOFF PASS tve_top_a1 (30; lock PASS; frozen 10 of 10); levels read this run's A1 slice report
