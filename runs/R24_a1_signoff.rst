@@ -137,3 +137,84 @@ check passed on this run's A1 slice report.
 * DRC ran on sign-off's fixed fifth of each die's windows only.
 * The ring clock root of the own clock report is still open
   (``signoff/pending``).
+
+6 Report excerpts
+=================
+
+The verdict lines of both A1 runs (``build/signoff_LEVEL.log``), times left
+out:
+
+::
+
+    PASS  lock         1 of 1 items passed
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed
+    PASS  structure    6 of 6 items passed
+    PASS  design       14 of 14 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  placement    4 of 4 items passed
+    PASS  corners      11 of 11 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  crossings    2 of 2 items passed
+    PASS  frozen       10 of 10 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  rtl          6 of 6 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  clocks       10 of 10 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  sdc          20 of 20 items passed
+    PASS  macros       11 of 11 items passed
+    PASS  routing      5 of 5 items passed
+    PASS  bench        15 of 15 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  power        3 of 3 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  mutants      2 of 2 items passed
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        1 of 1 items passed
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS tve_slice_a1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         1 of 1 items passed
+    PASS  size         2 of 2 items passed
+    PASS  structure    6 of 6 items passed
+    N/A   antenna      the kit has no antenna rules
+    PASS  crossings    7 of 7 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  design       14 of 14 items passed
+    PASS  frozen       10 of 10 items passed
+    PASS  placement    4 of 4 items passed
+    PASS  rtl          6 of 6 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  bench        16 of 16 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  corners      11 of 11 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  power        4 of 4 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  sdc          21 of 21 items passed
+    PASS  macros       15 of 15 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  routing      5 of 5 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  levels       1 of 1 items passed
+    PASS  goals        3 of 3 items passed
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS tve_top_a1: 30 passed; not applicable: antenna, rebuilt, faults, record
+
