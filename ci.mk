@@ -77,10 +77,11 @@ ci-equivalence:
 # Both steppings from a clean build, then the whole sign-off and own checks
 # ----------------------------------------------------------------------------
 # A top's run reads its slice's verdict, so each slice runs before its top.
-# A top's run holds over 20 GB and a slice's about 8: two tops at once, and
-# two slices beside the own checks, each ran the machine out of memory (run
-# R17). So the A0 slice runs first with the own checks beside it, then the
-# A0 top with the A1 slice, then the A1 top alone.
+# A top's run holds over 20 GB, and a slice's run at 6 jobs up to about 20
+# GB with its tools, on a machine of 47 GB: two tops at once, two slices
+# beside the own checks, and a top beside a slice each ran it out of memory
+# (runs R17 and R25). So the A0 slice runs first with the own checks beside
+# it, then the A1 slice, the A0 top and the A1 top, each alone.
 # SIGNOFF_FLAGS takes the flags of every level's run.
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_JOBS  ?= 6
@@ -92,11 +93,12 @@ signoff:
 	$(MAKE) -j 2 memory-views handoff a1-synth a1-signoff-links THREADS=$(THREADS)
 	$(MAKE) signoff-lock-found
 	$(MAKE) -k -j 2 signoff-tve_slice own-checks-all THREADS=$(THREADS) CHECK_THREADS=4; first=$$?; \
-		$(MAKE) -k -j 2 signoff-tve_top signoff-tve_slice_a1; second=$$?; \
-		$(MAKE) -k signoff-tve_top_a1; third=$$?; \
+		$(MAKE) -k signoff-tve_slice_a1; second=$$?; \
+		$(MAKE) -k signoff-tve_top; third=$$?; \
+		$(MAKE) -k signoff-tve_top_a1; fourth=$$?; \
 		cat $(foreach level,tve_slice tve_slice_a1 tve_top tve_top_a1,$(BUILD)/verdict_$(level).txt) \
 			> $(SIGNOFF_LOG); cat $(SIGNOFF_LOG); \
-		test $$first$$second$$third = 000 && test "$$(grep -c '^SIGNOFF PASS' $(SIGNOFF_LOG))" -eq 4 && \
+		test $$first$$second$$third$$fourth = 0000 && test "$$(grep -c '^SIGNOFF PASS' $(SIGNOFF_LOG))" -eq 4 && \
 		$(MAKE) --no-print-directory signoff-lock-compared
 
 .PHONY: signoff-levels signoff-levels-a1 own-checks own-checks-a1 own-checks-all \
