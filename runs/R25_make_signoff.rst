@@ -37,9 +37,9 @@ beside it                                   clock report alone
 side, 6 jobs each
 ``tve_top`` sign-off,        20:16, 21:33   SIGNOFF PASS, 29 passed
 10 jobs, alone
-``tve_slice_a1`` sign-off,   21:34,         see section 4
+``tve_slice_a1`` sign-off,   21:34, 23:08   SIGNOFF PASS, 29 passed
 10 jobs, alone
-``tve_top_a1`` sign-off,                    see section 4
+``tve_top_a1`` sign-off,     23:08, 00:36   SIGNOFF PASS, 30 passed
 10 jobs, alone
 ===========================  =============  =======================================
 
@@ -49,8 +49,9 @@ its 47 GB left and the kernel killed the top's run (20.3 GB of its own; the
 slice's run held 6.7 GB and its tools about 13 GB more). The A1 slice's run
 and ``make signoff`` itself were then stopped, so that no two large runs
 would share the memory again, and the last three levels were run by
-``make signoff-LEVEL`` in the same build folder, one at a time, in the
-order slice, top. Alone at 10 jobs the A0 top's run left at least 14.3 GB
+``make signoff-LEVEL`` in the same build folder, one at a time
+(``make signoff-LEVEL SIGNOFF_JOBS=10``): the A0 top, the A1 slice, the A1
+top. Alone at 10 jobs the A0 top's run left at least 14.3 GB
 free. Commit 8807b64 gives ``make signoff`` that order: after the A0 slice
 and the own checks, each level runs alone. That schedule has not yet run
 whole; the second half of the lock guard, which reads the four verdicts at
@@ -133,6 +134,10 @@ A0 slice, func    +17.1 / +29.6     +198.8 / +18.9       +239.4 / +10.5
 A0 slice, shift   +9337.1 / +29.6   +9518.8 / +18.9      +9559.4 / +10.5
 A0 top, func      +12.2 / +30.6     +98.5 / +18.5        +142.1 / +11.3
 A0 top, shift     +105.4 / +30.6    +286.9 / +18.5       +379.5 / +11.3
+A1 slice, func    +12.5 / +29.6     +198.7 / +18.9       +240.3 / +10.1
+A1 slice, shift   +9332.5 / +29.6   +9518.7 / +18.9      +9560.3 / +10.1
+A1 top, func      +11.3 / +30.6     +98.9 / +18.5        +142.1 / +11.3
+A1 top, shift     +53.1 / +30.6     +254.7 / +18.5       +362.9 / +11.3
 ================  ================  ===================  ===================
 
 A0 slice: static IR 0.538% (VDD) and 0.644% (VSS), power 65.59 mW
@@ -146,3 +151,36 @@ A0 top: static IR 0.994% (VDD) and 1.309% (VSS), power 329.7 mW, lines
 38.1 ps at TT, core port skew 22.2 ps at SS, DRC 0 markers on the fixed
 fifth of the windows, the same bench figures, and the levels check passed
 on this build's A0 slice report.
+
+A1 slice: the same IR, power, coverage, mutant, clock and bench figures as
+the A0 slice; frozen 10 of 10 with 0 changes. Its FF setup reads +240.3 ps,
+as in R23; R24's run read +264.0 ps on a build whose other figures were
+the same, and that difference was not looked into. A1 top: the same IR,
+power, coverage (98.5% and 97.9%), mutant and clock figures as the A0 top,
+frozen 10 of 10, and the levels check passed on this build's A1 slice
+report. ``runs/signoff.csv``, rewritten by both A1 runs, is unchanged
+against R24's record too.
+
+5 Not run or left open
+======================
+
+* The own clock report fails on the ring clock's root at both tops
+  (``signoff/pending``), so the design is not signed off.
+* ``make signoff`` did not run to its end (section 1): its new schedule
+  and the check of the four verdicts at its end have not run.
+* No release run was made on this build; DRC ran on sign-off's fixed fifth
+  of each die's windows only.
+* The A1 unit tests, the layout compare's and spare count's bad-input cases
+  and the XOR's own test were not run again on this build.
+
+6 Report excerpts
+=================
+
+The verdict lines of the four runs (``build/signoff_LEVEL.log``):
+
+::
+
+    SIGNOFF PASS tve_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS tve_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS tve_slice_a1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS tve_top_a1: 30 passed; not applicable: antenna, rebuilt, faults, record

@@ -44,3 +44,5 @@ R24,tve_top,b11d423,final,12.4,0,12.3,n/a,0,162587,n/a,A0 top built again in an 
 R24,tve_top_a1,b11d423,signoff,11.3,0,11.3,0,0,162587,54887,SIGNOFF PASS tve_top_a1 (30; lock PASS; frozen 10 of 10); levels read this run's A1 slice report
 R25,tve_slice,347cca8,signoff,17.1,0,10.5,0,0,25605,56954,SIGNOFF PASS tve_slice (28; lock PASS) inside make signoff from an empty build folder; figures equal R23's; own checks of both steppings on this build as R23's except the ring clock root
 R25,tve_top,347cca8,signoff,12.2,0,11.3,0,0,162587,54860,SIGNOFF PASS tve_top (29; lock PASS) run alone after the kernel killed its run beside the A1 slice's; recorded figures equal R23's
+R25,tve_slice_a1,347cca8,signoff,12.5,0,10.1,0,0,25605,56886,SIGNOFF PASS tve_slice_a1 (29; lock PASS; frozen 10 of 10) alone in R25's build; FF setup +240.3 as R23 (R24 +264.0)
+R25,tve_top_a1,347cca8,signoff,11.3,0,11.3,0,0,162587,54887,SIGNOFF PASS tve_top_a1 (30; lock PASS; frozen 10 of 10); all four levels and both steppings' own checks on one build, clock report failing on the ring root only
