@@ -260,7 +260,7 @@ A1 layout compare              cells, pins, supplies and unchanged nets of A1 ag
 =============================  ==========================================================  ===================
 
 The results of the checks of both steppings on the last layouts are given
-in ``runs/R23_reset_handshake.rst``, section 4, and those of the A1 checks
+in ``runs/R25_make_signoff.rst``, section 3, and those of the A1 checks
 also in section 6 below.
 
 6 Stepping A1
@@ -409,12 +409,12 @@ sign-off's slack check.
 6.7 Results and open items
 --------------------------
 
-Run R23 (``runs/R23_reset_handshake.rst``) rebuilt both steppings after the
-reset handshake change, which placed the A0 top anew, and signed off both A1
-levels on the A1 ECO of those layouts. The A1 slice's figures equal those of
-R19 and R20, whose layout it keeps. The timing figures below are the
-project's own timer runs (``make a1-timing``) on R23's layouts, worst slack
-over the level and, in the last column, through the ECO's nets.
+Run R25 (``runs/R25_make_signoff.rst``) built both steppings from the
+committed sources in an empty build folder, ran the own checks of both
+steppings and signed off all four levels on that one build. The timing
+figures below are the project's own timer runs (``make a1-timing``) on
+R25's layouts, worst slack over the level and, in the last column, through
+the ECO's nets.
 
 ==================================  ==================  ==================
 Figure                              A1 slice            A1 top
@@ -431,11 +431,10 @@ flat timing, SS setup / FF hold     +5.6 / +5.8 ps      (whole block)
 clock report                        pass                fails (see below)
 ==================================  ==================  ==================
 
-Run R24 (``runs/R24_a1_signoff.rst``) built both steppings again from the
-same sources in an empty build folder and signed off the A1 levels there:
-``tve_slice_a1`` SIGNOFF PASS with +12.5 ps of setup at SS and +10.1 ps of
-hold at FF, and ``tve_top_a1`` SIGNOFF PASS with +11.3 ps and +11.3 ps, its
-frozen check passed on the exception list of the A0 placement.
+On the same build ``tve_slice_a1`` gives SIGNOFF PASS (29 passed) with +12.5 ps
+of setup at SS and +10.1 ps of hold at FF, and ``tve_top_a1`` SIGNOFF PASS (30
+passed) with +11.3 ps and +11.3 ps, its frozen check passed on the exception list
+of the A0 placement.
 
 The A1 top's clock report fails on the ring clock's root input only, as
 A0's does (``signoff/pending``). Its core tree reads 59.6, 52.0 and 48.5 ps
@@ -448,7 +447,7 @@ The set path of the sticky bit repeats each input with two spare inverters
 late on the way from the verdict port's buffers, routed on M6-M7 (runs R16
 and R18). The next state is formed as ``~reset & (set | (stale & ~clear))``,
 so that the set passes only its NAND and the AOI into the flop, and the
-path reads +21.5 ps at SS in the own timer on R23's layout. The STATUS bit
+path reads +21.5 ps at SS in the own timer on R25's layout. The STATUS bit
 17 read gate is placed beside the register that it drives.
 
 The unit tests of ``make a1-unit`` (verdict unit, register block and
