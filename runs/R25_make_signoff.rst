@@ -22,7 +22,7 @@ constraint or flow file changed since b11d423), and commits e8d3e37,
 build folder emptied by its first step:
 
 ===========================  =============  =======================================
-Step                         Started, ended Result
+Step                         Times          Result
 ===========================  =============  =======================================
 build of both steppings and  18:46, 19:00   HANDOFF PASS, A0 and A1 (18 views each)
 their hand-offs
