@@ -27,6 +27,7 @@ ci-model:
 	python3 -m pytest -q model
 	python3 tests/cases/gen_cases.py --check
 	$(MAKE) spare-map-test
+	$(MAKE) metal-gaps-test
 
 # ----------------------------------------------------------------------------
 # Lock, design description, bench, coverage and mutants at each level

@@ -59,6 +59,13 @@ flat-timing:
 	THREADS=$(CHECK_THREADS) BUILD=$(CURDIR)/$(BUILD) PLATFORM_DIR=$(PLATFORM_DIR) scripts/flat_timing.sh
 
 # ----------------------------------------------------------------------------
+# Own deck for metal gaps at short edges, against cases under and over 18 nm
+# ----------------------------------------------------------------------------
+.PHONY: metal-gaps-test
+metal-gaps-test:
+	FLOW_HOME=$(FLOW_HOME) tests/cases/metal_gaps_bad/run.sh $(BUILD)/checks/metal_gaps_test
+
+# ----------------------------------------------------------------------------
 # Clock skew, insertion delay and slew, every corner and mode
 # ----------------------------------------------------------------------------
 .PHONY: clock-report

@@ -101,3 +101,12 @@ load_ff   = 2.0
 top      = "tve_slice_tb"
 files    = ["tb/tve_tb_pkg.sv", "tb/tve_slice_tb.sv"]
 plusargs = ["+seed=1", "+seed=2"]
+
+# ----------------------------------------------------------------------------
+# Decks
+# ----------------------------------------------------------------------------
+# The flow's deck drops M1 to M3 spacing markers that touch a short edge, so
+# an own deck marks every gap under 18 nm on those layers, whatever the
+# edges' lengths.
+[decks]
+own = ["scripts/metal_gaps.drc"]

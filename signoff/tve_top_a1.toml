@@ -1153,3 +1153,12 @@ sources.VSS = [
     ["M9", 554.800, 277.200],
     ["M9", 554.800, 282.533],
 ]
+
+# ----------------------------------------------------------------------------
+# Decks
+# ----------------------------------------------------------------------------
+# The flow's deck drops M1 to M3 spacing markers that touch a short edge, so
+# an own deck marks every gap under 18 nm on those layers, whatever the
+# edges' lengths.
+[decks]
+own = ["scripts/metal_gaps.drc"]
