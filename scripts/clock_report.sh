@@ -2,6 +2,8 @@
 # ============================================================================
 # clock_report.sh  Clock skew, insertion delay and slew by corner
 # ============================================================================
+# Each level's routed DEF is extracted as sign-off extracts it, unless
+# --netlist and --spef name a netlist and its parasitics.
 # usage: clock_report.sh [--level tve_slice|tve_top]... [--corner SS|TT|FF]...
 #        [--mode func|shift]... [--work DIR] [--netlist V --spef SPEF]
 #        [--slew-limit PS] [--spread-limit PS]
@@ -54,12 +56,51 @@ mkdir -p "$work"
 command -v sta >/dev/null || fail "sta not found"
 
 # ----------------------------------------------------------------------------
+# Parasitics, once a level
+# ----------------------------------------------------------------------------
+# Unless --spef names them, the routed DEF is extracted as sign-off extracts
+# it (flow/stage/rcx.tcl), since the router's own SPEF reads the long clock
+# nets' slews several ps low. ASAP7 has one set of parasitics for every corner.
+kit_lefs="$PLATFORM_DIR/lef/asap7_tech_1x_201209.lef"
+for vt in L R SL; do
+    kit_lefs="$kit_lefs $PLATFORM_DIR/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef"
+done
+for memory in fakeram7_256x32 fakeregfile_128x64 fakeregfile_32x46; do
+    kit_lefs="$kit_lefs $PLATFORM_DIR/lef/$memory.lef"
+done
+
+extract_level() {
+    local level=$1
+    local out=$work/${level}_rcx.spef
+    local lefs=$kit_lefs
+    [ $level = tve_top ] && lefs="$lefs $build/tve_slice/views/tve_slice.lef"
+    rm -f "$out"
+    for file in $build/$level/6_final.def $lefs; do
+        if [ ! -s "$file" ]; then
+            echo "missing $file" > "$work/${level}_rcx.log"
+            return
+        fi
+    done
+    LEFS=$lefs DEF=$build/$level/6_final.def SPEF=$out PLATFORM_DIR=$PLATFORM_DIR \
+        openroad -no_splash -threads 1 -exit "$root/flow/stage/rcx.tcl" > "$work/${level}_rcx.log" 2>&1 \
+        || rm -f "$out"
+}
+
+if [ -z "$spef" ]; then
+    command -v openroad >/dev/null || fail "openroad not found"
+    for level in "${levels[@]}"; do
+        extract_level $level &
+    done
+    wait
+fi
+
+# ----------------------------------------------------------------------------
 # One timer session a level, corner and mode
 # ----------------------------------------------------------------------------
 run_one() {
     local level=$1 corner=$2 mode=$3
     local design_v=${netlist:-$build/$level/6_final.v}
-    local design_spef=${spef:-$build/$level/6_final.spef}
+    local design_spef=${spef:-$work/${level}_rcx.spef}
     local block_lib=""
     [ $level = tve_top ] && block_lib=$build/tve_slice/views/tve_slice_$corner.lib
     local log=$work/${level}_${corner}_$mode.log
@@ -98,7 +139,7 @@ for level in "${levels[@]}"; do
             echo
             echo "$level  mode $mode  corner $corner"
             if ! grep -q "^CLOCKS DONE $level $mode $corner " "$log"; then
-                grep -E '^Error|^missing' "$log" | head -3
+                grep -E '^Error|^missing' "$log" "$work/${level}_rcx.log" 2>/dev/null | head -3
                 echo "  no result, see $log"
                 verdict=1
                 continue

@@ -216,7 +216,8 @@ if {[llength $untimed]} { incr failures }
 # Slew over the clock tree
 # ----------------------------------------------------------------------------
 # The tree is walked from each clock's source through buffers, inverters and
-# clock gates. Every pin met on the way is judged, sinks included.
+# clock gates. Every pin met on the way is judged, the source (the clock
+# port, driven by the constraints' driving cell) and the sinks included.
 proc through {instance} {
     foreach kind {is_clock_gate is_buffer is_inverter} {
         if {[get_property $instance $kind]} { return 1 }
@@ -227,7 +228,7 @@ proc through {instance} {
 foreach name $clock_names {
     set seen [dict create]
     set frontier [[get_clocks $name] sources]
-    set pins {}
+    set pins $frontier
     while {[llength $frontier]} {
         set next {}
         foreach driver $frontier {
