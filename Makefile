@@ -202,7 +202,7 @@ $(TOP)/5_2_route.odb: $(TOP)/stamps/route
 	$(call layout,tve_top,flow/stage/route.tcl,$(TOP)/logs/5_2_route.log)
 
 $(TOP)/stamps/eco: $(TOP)/5_2_route.odb constraints/tve_top.sdc $(FLOW_LIB) $(TOP_VIEWS) \
-	flow/stage/eco.tcl flow/tve_top/setup.tcl flow/tve_top/eco.tcl FORCE
+	flow/stage/eco.tcl flow/stage/rcx.tcl flow/tve_top/setup.tcl flow/tve_top/eco.tcl FORCE
 	$(stamp)
 $(TOP)/5_3_eco.odb: $(TOP)/stamps/eco
 	$(call layout,tve_top,flow/stage/eco.tcl,$(TOP)/logs/5_3_eco.log)

@@ -10,3 +10,10 @@
 # memory buffers hung on it afterwards leave room at SS.
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
     -max_skew 30 -max_slew 52 -sink_clustering_size 24 -sink_clustering_max_diameter 40
+
+# The ring clock's port net runs 95 um down the keep-out from its pin to the
+# root buffer, driven only by the constraints' BUFx2. A rule of wide spacing
+# on the layers it takes keeps every other signal off its sides, where
+# coupling made up half of its capacitance.
+create_ndr -name ring_clk_port -spacing {M4:M7 *3}
+assign_ndr -ndr ring_clk_port -net ring_clk

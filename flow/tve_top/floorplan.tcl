@@ -173,12 +173,51 @@ pdngen
 # down a third of the height to the east block, where they can be buffered,
 # while over a slice no buffer could stand for its whole height. Vertical pins are on M7 alone, which crosses
 # both the keep-out and the slices.
+#
+# The ring clock's pin stands apart, a few um west of the ring data pins, in
+# the middle of a gap between the M7 supply pairs, so that its 95 um of wire
+# down the keep-out, which the BUFx2 of the constraints drives, has no
+# signal wire beside it (the clock stage gives the net a wide spacing rule).
+proc ring_clock_pin_x {west_of} {
+    set block [ord::get_db_block]
+    set unit [$block getDbUnitsPerMicron]
+    set straps {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} continue
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia] || [[$box getTechLayer] getName] ne "M7"} continue
+                lappend straps [list [$box xMin] [$box xMax]]
+            }
+        }
+    }
+    set straps [lsort -unique -integer -index 0 $straps]
+    # The nearest gap west of the given x that is at least 2 um wide, that
+    # is, one between two supply pairs rather than inside a pair
+    set best ""
+    for {set i [expr {[llength $straps] - 1}]} {$i > 0} {incr i -1} {
+        set left [lindex $straps [expr {$i - 1}] 1]
+        set right [lindex $straps $i 0]
+        set centre [expr {($left + $right) / 2}]
+        if {$centre < round($west_of * $unit) && $right - $left >= 2 * $unit} {
+            set best [list $centre [expr {$right - $left}]]
+            break
+        }
+    }
+    if {$best eq ""} { error "floorplan: no gap between M7 supply pairs west of $west_of um for the ring clock pin" }
+    return [expr {double([lindex $best 0]) / $unit}]
+}
+set ring_data_west [expr {$east_x + 30}]
+set ring_clock_x [ring_clock_pin_x [expr {$ring_data_west - 3}]]
+puts [format "floorplan: ring clock pin at x %.3f um, ring data pins from %.3f um" $ring_clock_x $ring_data_west]
+place_pin -pin_name ring_clk -layer M7 -location [list $ring_clock_x $height] -force_to_die_boundary
+
 set_io_pin_constraint -region [format "left:0.5-%.2f" [expr {$band_height - 0.5}]] \
     -pin_names [get_ports {req_*}]
 set_io_pin_constraint -region [format "right:%.2f-%.2f" [expr {$band_height + 1}] [expr {$keepout_y - 1}]] \
     -pin_names [get_ports {verdict_*}]
-set_io_pin_constraint -region [format "top:%.2f-%.2f" [expr {$east_x + 30}] [expr {$width - 4}]] \
-    -pin_names [get_ports {ring_clk ring_in_* ring_out_*}]
+set_io_pin_constraint -region [format "top:%.2f-%.2f" $ring_data_west [expr {$width - 4}]] \
+    -pin_names [get_ports {ring_in_* ring_out_*}]
 set_io_pin_constraint -region [format "bottom:%.2f-%.2f" [expr {0.62 * $width}] [expr {0.75 * $width}]] \
     -pin_names [get_ports {core_clk core_rst_n ring_rst_n scan_en scan_mode scan_in[4] scan_in[5] scan_out[4] scan_out[5]}]
 
