@@ -35,14 +35,15 @@ $(SLICE_A1)/6_final.def $(SLICE_A1)/6_final.v $(SLICE_A1)/6_final.spef: $(SLICE_
 $(SLICE_A1)/6_final.gds: $(SLICE_A1)/6_final.def
 	$(call stream,tve_slice,$(SLICE_A1),$(KIT_LEFS),$(KIT_GDS))
 
-# Views for the top, made as A0's are
+# Views for the top, made as A0's are. The abstract is written again when
+# the views stage changes, since it adds the slice's shapes past its outline.
 a1-views-slice: $(SLICE_A1)/views/tve_slice.lef $(SLICE_A1)/views/tve_slice_SS.lib \
 	$(SLICE_A1)/views/tve_slice_TT.lib $(SLICE_A1)/views/tve_slice_FF.lib
 
 $(SLICE_A1)/views/tve_slice.sdc: constraints/tve_slice.sdc
 	@mkdir -p $(@D)
 	grep -v set_driving_cell $< > $@
-$(SLICE_A1)/views/tve_slice.lef: $(SLICE_A1)/6_final.odb
+$(SLICE_A1)/views/tve_slice.lef: $(SLICE_A1)/6_final.odb flow/stage/views.tcl
 	$(call layout,tve_slice,flow/stage/views.tcl,$(SLICE_A1)/logs/7_views_LEF.log,BUILD_DIR=$(SLICE_A1) VIEW=LEF)
 $(SLICE_A1)/views/tve_slice_%.lib: $(SLICE_A1)/6_final.odb $(SLICE_A1)/views/tve_slice.sdc
 	$(call layout,tve_slice,flow/stage/views.tcl,$(SLICE_A1)/logs/7_views_$*.log,BUILD_DIR=$(SLICE_A1) VIEW=$*)
@@ -76,7 +77,7 @@ a1-views-top: $(TOP_A1)/views/tve_top.lef $(TOP_A1)/views/tve_top_SS.lib \
 $(TOP_A1)/views/tve_top.sdc: constraints/tve_top.sdc
 	@mkdir -p $(@D)
 	grep -v set_driving_cell $< > $@
-$(TOP_A1)/views/tve_top.lef: $(TOP_A1)/6_final.odb
+$(TOP_A1)/views/tve_top.lef: $(TOP_A1)/6_final.odb flow/stage/views.tcl
 	$(call layout,tve_top,flow/stage/views.tcl,$(TOP_A1)/logs/7_views_LEF.log,BUILD_DIR=$(TOP_A1) VIEW=LEF)
 $(TOP_A1)/views/tve_top_%.lib: $(TOP_A1)/6_final.odb $(TOP_A1)/views/tve_top.sdc $(SLICE_A1)/views/tve_slice_%.lib
 	$(call layout,tve_top,flow/stage/views.tcl,$(TOP_A1)/logs/7_views_$*.log,BUILD_DIR=$(TOP_A1) BLOCK_VIEWS=$(SLICE_A1)/views VIEW=$*)

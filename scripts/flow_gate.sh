@@ -64,8 +64,12 @@ done
 for report in 6_final_markers.rpt 5_2_route_drc.rpt; do
     [ -f "$dir/reports/$report" ] && [ -r "$dir/reports/$report" ] || fail "no readable $dir/reports/$report"
 done
-# A marker report older than the final stage's input belongs to an earlier run.
-[ "$dir/reports/6_final_markers.rpt" -ot "$dir/5_3_eco.odb" ] && fail "$dir/reports/6_final_markers.rpt is older than 5_3_eco.odb"
+# A marker report older than the final stage's stamp belongs to an earlier
+# run. The stamp is rewritten only when the content of the stage's inputs
+# changes, and the stage then runs again, so an input rewritten with the
+# same content leaves the report standing.
+[ -f "$dir/stamps/final" ] || fail "no $dir/stamps/final"
+[ "$dir/reports/6_final_markers.rpt" -ot "$dir/stamps/final" ] && fail "$dir/reports/6_final_markers.rpt is older than the final stage's stamp"
 for key in wns_ps tns_ps hold_wns_ps; do
     grep -qE "^$key +-?[0-9.]+$" "$dir/reports/6_final.txt" || fail "no $key line in $dir/reports/6_final.txt"
 done

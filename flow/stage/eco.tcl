@@ -36,21 +36,22 @@ proc instance_masters {} {
 }
 
 # Setup and hold repair on extracted routes, where setup slack is under the
-# margin given (ps) or hold fails. Cells that the repair left as they were
+# margin given (ps) or hold slack under the floor given (ps, default 0); hold
+# is then repaired to the level's margin or the floor, the larger. Cells that the repair left as they were
 # stay locked through legalisation, so only new and resized cells move, and
 # only the nets on those cells lose their wires and are routed again.
-proc eco_repair_timing {setup_margin} {
+proc eco_repair_timing {setup_margin {hold_floor 0}} {
     global hold_margin build_dir
     set setup [sta::worst_slack -max]
     set hold [sta::worst_slack -min]
-    if {$setup >= $setup_margin && $hold >= 0} {
+    if {$setup >= $setup_margin && $hold >= $hold_floor} {
         puts "eco: setup and hold met with margin, the routed design stays as it is"
         return
     }
     set before [instance_masters]
 
     global_route -start_incremental
-    repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
+    repair_timing -setup -hold -setup_margin $setup_margin -hold_margin [expr {max($hold_margin, $hold_floor)}]
 
     set block [ord::get_db_block]
     set changed {}

@@ -200,5 +200,8 @@ foreach miss [tree_slew_misses $tree_slew_aim] {
 }
 
 # The timer here read the routed top 10 ps better than sign-off did, so the
-# ECO aims 10 ps past zero (ps).
-eco_repair_timing 10
+# ECO aims 10 ps past zero (ps). Hold is held to 15 ps on sign-off's
+# extraction: the ingress registers' port paths read up to 14 ps worse in the
+# flat timing across the hierarchy, whose mean clock arrival counts the
+# slices' registers too, than at the top alone.
+eco_repair_timing 10 15
