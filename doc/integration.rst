@@ -24,8 +24,12 @@ The macro is a rectangle twice as wide as it is tall, W x H =
 edge, the verdicts leave on the east edge and the register ring is on the
 north edge. Every other pin is on the south edge. The sides and layers are
 listed below. The pin positions are given by the LEF of each release and are
-not repeated here, because the ring clock pin may still move (the clock report
-item in ``signoff/pending``).
+not repeated here. The ring clock's pin stands a few um west of the ring data
+pins, in a gap between the macro's M7 supply pairs, and its wire runs 95 um
+south across the keep-out to the first row. With the BUFx2 driver that the
+views assume, the pin reads 74.1 ps of slew at SS (run R26) against the
+macro's 60 ps on clock paths, which a stronger clock driver at the die meets
+(README, known issues); a BUFx12 there met it in run R12.
 
 =====  ===============================================  =====  ===========================================
 Side   Ports                                            Layer  Stretch

@@ -252,7 +252,10 @@ handshake proof                the reset handshake's HOLD set outright changes n
 flat timing                    both levels' netlists and parasitics flat, SS and FF,       ``flat-timing``
                                func and shift, every register reached by a clock
 clock report                   latency, skew, port-register spread, tree slew at SS, TT    ``clock-report``
-                               and FF against 60 ps
+                               and FF against 60 ps, clock sources included, on
+                               sign-off's extraction (``flow/stage/rcx.tcl``)
+metal gaps                     every gap under 18 nm on M1 to M3, whole GDS, inside        sign-off's drc
+                               each level's sign-off (``scripts/metal_gaps.drc``)
 equivalence                    last netlist of each level against its RTL                  ``equivalence``
 layout XOR                     A0 against A1 on every GDS layer below V1                   ``layout-xor``
 spare use                      spare cells whose pins an A1 change moved, at most 30       ``a1-spares``
@@ -260,7 +263,7 @@ A1 layout compare              cells, pins, supplies and unchanged nets of A1 ag
 =============================  ==========================================================  ===================
 
 The results of the checks of both steppings on the last layouts are given
-in ``runs/R25_make_signoff.rst``, section 3, and those of the A1 checks
+in ``runs/R26_clock_slew_and_metal_gaps.rst``, section 3, and those of the A1 checks
 also in section 6 below.
 
 6 Stepping A1
@@ -409,36 +412,33 @@ sign-off's slack check.
 6.7 Results and open items
 --------------------------
 
-Run R25 (``runs/R25_make_signoff.rst``) built both steppings from the
-committed sources in an empty build folder, ran the own checks of both
-steppings and signed off all four levels on that one build. The timing
-figures below are the project's own timer runs (``make a1-timing``) on
-R25's layouts, worst slack over the level and, in the last column, through
-the ECO's nets.
+Run R26 (``runs/R26_clock_slew_and_metal_gaps.rst``) rebuilt both tops on
+the A0 and A1 slices of R25's sources, ran the own checks of both steppings
+on them and signed the levels off on that build. The timing figures below
+are the project's own timer runs (``make a1-timing``) on R26's layouts,
+worst slack over the level and, in the last column, through the ECO's nets.
 
 ==================================  ==================  ==================
 Figure                              A1 slice            A1 top
 ==================================  ==================  ==================
-setup at SS, func (TNS)             +5.6 ps (0)         +13.8 ps (0)
-setup of the ECO's own path, SS     +62.2 ps            +21.5 ps
-setup at SS, shift                  +9,325.6 ps         +43.3 ps
-hold at FF, func / shift            +10.0 / +10.0 ps    +12.3 / +12.3 ps
+setup at SS, func (TNS)             +5.6 ps (0)         +19.1 ps (0)
+setup of the ECO's own path, SS     +62.2 ps            +31.4 ps
+setup at SS, shift                  +9,325.6 ps         +66.1 ps
+hold at FF, func / shift            +10.0 / +10.0 ps    +17.5 / +17.5 ps
 spare cells used, limit 30          21                  23
 layout XOR below V1                 empty               empty
 A1 layout compare                   pass                pass
 scan shift, X check, equivalence    pass                pass
-flat timing, SS setup / FF hold     +5.6 / +5.8 ps      (whole block)
+flat timing, SS setup / FF hold     +5.6 / +10.9 ps     (whole block)
 clock report                        pass                fails (see below)
 ==================================  ==================  ==================
 
-On the same build ``tve_slice_a1`` gives SIGNOFF PASS (29 passed) with +12.5 ps
-of setup at SS and +10.1 ps of hold at FF, and ``tve_top_a1`` SIGNOFF PASS (30
-passed) with +11.3 ps and +11.3 ps, its frozen check passed on the exception list
-of the A0 placement.
+A1_SIGNOFF_TEXT
 
-The A1 top's clock report fails on the ring clock's root input only, as
-A0's does (``signoff/pending``). Its core tree reads 59.6, 52.0 and 48.5 ps
-at SS, TT and FF. The routing session surrounds each held net that has a
+The A1 top's clock report fails on the ring clock's port and root input at
+SS only, as A0's does (README, known issues): 74.1 and 76.7 ps. Its core
+tree reads 54.6, 38.5 and 35.3 ps at SS, TT and FF, on sign-off's
+extraction. The routing session surrounds each held net that has a
 wider rule with blockages as wide as the rule's extra spacing, removed
 before the marker check, so that the ECO's wires keep the clock nets'
 spacing.
@@ -447,7 +447,7 @@ The set path of the sticky bit repeats each input with two spare inverters
 late on the way from the verdict port's buffers, routed on M6-M7 (runs R16
 and R18). The next state is formed as ``~reset & (set | (stale & ~clear))``,
 so that the set passes only its NAND and the AOI into the flop, and the
-path reads +21.5 ps at SS in the own timer on R25's layout. The STATUS bit
+path reads +31.4 ps at SS in the own timer on R26's layout. The STATUS bit
 17 read gate is placed beside the register that it drives.
 
 The unit tests of ``make a1-unit`` (verdict unit, register block and

@@ -46,3 +46,7 @@ R25,tve_slice,347cca8,signoff,17.1,0,10.5,0,0,25605,56954,SIGNOFF PASS tve_slice
 R25,tve_top,347cca8,signoff,12.2,0,11.3,0,0,162587,54860,SIGNOFF PASS tve_top (29; lock PASS) run alone after the kernel killed its run beside the A1 slice's; recorded figures equal R23's
 R25,tve_slice_a1,347cca8,signoff,12.5,0,10.1,0,0,25605,56886,SIGNOFF PASS tve_slice_a1 (29; lock PASS; frozen 10 of 10) alone in R25's build; FF setup +240.3 as R23 (R24 +264.0)
 R25,tve_top_a1,347cca8,signoff,11.3,0,11.3,0,0,162587,54887,SIGNOFF PASS tve_top_a1 (30; lock PASS; frozen 10 of 10); all four levels and both steppings' own checks on one build, clock report failing on the ring root only
+R26,tve_top,18daabf,final,n/a,n/a,n/a,n/a,1,162587,n/a,R25's top built again on a new machine: scripts/metal_gaps.drc finds a 14 nm M3 gap at (143.905 43.176) under a slice via enclosure; clock report on sign-off's extraction: ring root 87.4 ps SS and 62.2 TT; core 67.8 SS and 60.3 TT
+R26,tve_slice,258376b,signoff,17.1,0,10.5,0,0,25605,56954,SIGNOFF PASS tve_slice (28; lock PASS); layout as R25; own deck metal_gaps passed on the whole GDS
+R26,tve_slice_a1,258376b,signoff,12.5,0,10.1,0,0,25605,56886,SIGNOFF PASS tve_slice_a1 (29; lock PASS; frozen passed); beside the A0 slice's run at 6 jobs each
+R26,tve_top,d4bae02,signoff,26.6,0,17.4,0,0,162587,54860,SIGNOFF PASS tve_top (29; lock PASS); abstract with the slice's overhangs; repeaters on one trunk net; ring pin apart with 3x spacing; hold repaired to 15 ps; clock report fails only the ring port and root at SS (74.1 and 76.7 ps)

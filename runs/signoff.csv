@@ -32,19 +32,19 @@ tve_slice_a1,wire_length_um,370143
 tve_top,bench_latency_cycles,148
 tve_top,bench_revocation_worst_cycles,3
 tve_top,bench_tokens_per_kcycle,1000
-tve_top,cell_area_um2,10721.1
+tve_top,cell_area_um2,10754.4
 tve_top,core_area_um2,108237
 tve_top,die_area_um2,162587
 tve_top,excepted_endpoints,924
 tve_top,exceptions,9
-tve_top,hold_slack_ns,0.011323
+tve_top,hold_slack_ns,0.017378
 tve_top,max_delays_ns,0.68
 tve_top,period_ns,0.68
-tve_top,power_mw,329.725
-tve_top,setup_slack_ns,0.012164
+tve_top,power_mw,329.509
+tve_top,setup_slack_ns,0.026582
 tve_top,synth_cells,54860
 tve_top,timed_endpoints,63144
-tve_top,wire_length_um,664337
+tve_top,wire_length_um,664642
 tve_top_a1,bench_latency_cycles,148
 tve_top_a1,bench_revocation_worst_cycles,3
 tve_top_a1,bench_tokens_per_kcycle,1000
