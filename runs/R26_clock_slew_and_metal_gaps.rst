@@ -126,6 +126,13 @@ Level             Verdict    Setup, SS  Hold, FF  IR VDD / VSS    Power     Note
 ``tve_top_a1``    running    n/a        n/a       n/a             n/a       no verdict yet
 ================  =========  =========  ========  ==============  ========  ========================================
 
+The first A1 top run on this build (20:34) failed its frozen check, 8 of 10
+items: on the rebuilt A0 top the A1 ECO lands new V1 vias on the M1 pins of
+four other A0 nets of its list (``_015787_``, ``_025776_``, ``_026639_``,
+``_047555_``) and no longer on ``_000552_`` and ``_000593_``, while
+``[frozen] except`` still named R23's. Commit 202326b names the changed
+ones, and the A1 top was run again from 20:43.
+
 The drc check of each run lists ``own/metal_gaps`` as passed (3 rules ran)
 beside the kit's deck on the fixed fifth of the windows. On the layout of
 commit 18daabf the same check, run by ``signoff run --only drc``, marked the
