@@ -431,9 +431,18 @@ A1 layout compare                   pass                pass
 scan shift, X check, equivalence    pass                pass
 flat timing, SS setup / FF hold     +5.6 / +10.9 ps     (whole block)
 clock report                        pass                fails (see below)
+sign-off                            PASS                FAIL (electrical)
 ==================================  ==================  ==================
 
-A1_SIGNOFF_TEXT
+On the same build ``tve_slice_a1`` gives SIGNOFF PASS (29 passed) with +12.5 ps
+of setup at SS and +10.1 ps of hold at FF. ``tve_top_a1`` is not signed off:
+its run's electrical check fails one pin in every mode and corner, the
+input of ``u_spare_grid[43].u_group.u_inv_1``, the first spare inverter on
+the sticky bit's ``stale_code`` input, at 407 ps of slew at SS against
+Liberty's 320 ps (365 at TT, 345 at FF). The inverter stands at 80% of the
+way from the verdict port's BUFx3 to the sticky flop, and on R26's A0
+placement that BUFx3 drives 55 fF of wire to it. Its frozen check passed
+once its exception list named the A0 nets whose M1 vias this ECO changes.
 
 The A1 top's clock report fails on the ring clock's port and root input at
 SS only, as A0's does (README, known issues): 74.1 and 76.7 ps. Its core

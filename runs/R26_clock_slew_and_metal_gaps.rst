@@ -123,7 +123,7 @@ Level             Verdict    Setup, SS  Hold, FF  IR VDD / VSS    Power     Note
 ``tve_slice``     PASS (28)  +17.1 ps   +10.5 ps  0.538 / 0.644%  65.6 mW   as R25
 ``tve_slice_a1``  PASS (29)  +12.5 ps   +10.1 ps  0.538 / 0.644%  65.6 mW   frozen passed
 ``tve_top``       PASS (29)  +26.6 ps   +17.4 ps  0.913 / 1.314%  329.5 mW  coverage 98.5 / 97.9%, mutants 100 / 95%
-``tve_top_a1``    running    n/a        n/a       n/a             n/a       no verdict yet
+``tve_top_a1``    FAIL       n/a        n/a       n/a             n/a       electrical
 ================  =========  =========  ========  ==============  ========  ========================================
 
 The first A1 top run on this build (20:34) failed its frozen check, 8 of 10
@@ -132,6 +132,14 @@ four other A0 nets of its list (``_015787_``, ``_025776_``, ``_026639_``,
 ``_047555_``) and no longer on ``_000552_`` and ``_000593_``, while
 ``[frozen] except`` still named R23's. Commit 202326b names the changed
 ones, and the A1 top was run again from 20:43.
+
+The second A1 top run's electrical check failed one pin in every mode and
+corner: the input of ``u_spare_grid[43].u_group.u_inv_1``, the ECO's first
+inverter on ``stale_code`` (``verdict_data[193]``), 407 ps at SS against
+Liberty's 320 ps, on 55 fF of wire from the verdict port's BUFx3
+(``output6384``) to the inverter, which the ECO places at 80% of the way to
+the sticky flop. R25's layout passed with the same rule. No fix was made in
+this run.
 
 The drc check of each run lists ``own/metal_gaps`` as passed (3 rules ran)
 beside the kit's deck on the fixed fifth of the windows. On the layout of
@@ -152,6 +160,8 @@ flat timing reads setup +17.1 ps and hold +23.4 ps at SS, +10.5 ps at FF
 4 Open and not run
 ==================
 
+* ``tve_top_a1`` fails electrical (above); the A1 ECO's repeaters on the
+  sticky bit's set path need placing by the wire that each drives.
 * The ring clock's port and root buffer input at SS (74.1 and 76.7 ps, both
   modes, both steppings) stay over 60 ps: README, known issues. The item
   left ``signoff/pending``, whose only row it was.

@@ -51,3 +51,4 @@ R26,tve_slice,258376b,signoff,17.1,0,10.5,0,0,25605,56954,SIGNOFF PASS tve_slice
 R26,tve_slice_a1,258376b,signoff,12.5,0,10.1,0,0,25605,56886,SIGNOFF PASS tve_slice_a1 (29; lock PASS; frozen passed); beside the A0 slice's run at 6 jobs each
 R26,tve_top,d4bae02,signoff,26.6,0,17.4,0,0,162587,54860,SIGNOFF PASS tve_top (29; lock PASS); abstract with the slice's overhangs; repeaters on one trunk net; ring pin apart with 3x spacing; hold repaired to 15 ps; clock report fails only the ring port and root at SS (74.1 and 76.7 ps)
 R26,tve_top_a1,d4bae02,signoff,n/a,n/a,n/a,n/a,n/a,162587,n/a,first A1 top run stopped after its frozen check failed (8 of 10): the ECO now changes M1 vias of four other A0 nets of its list; frozen.except updated (202326b) and the run started again
+R26,tve_top_a1,d4bae02,signoff,n/a,n/a,n/a,0,n/a,162587,n/a,second A1 top run with the frozen list of 202326b: frozen passes; electrical fails u_spare_grid[43].u_group.u_inv_1/A at 407 ps SS (Liberty 320) on 55 fF from the verdict port BUFx3; not signed off
