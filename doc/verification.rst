@@ -431,7 +431,7 @@ A1 layout compare                   pass                pass
 scan shift, X check, equivalence    pass                pass
 flat timing, SS setup / FF hold     +5.6 / +10.9 ps     (whole block)
 clock report                        pass                fails (see below)
-sign-off                            PASS                FAIL (electrical)
+sign-off                            PASS                FAIL (electrical, routing)
 ==================================  ==================  ==================
 
 On the same build ``tve_slice_a1`` gives SIGNOFF PASS (29 passed) with +12.5 ps
@@ -441,7 +441,9 @@ input of ``u_spare_grid[43].u_group.u_inv_1``, the first spare inverter on
 the sticky bit's ``stale_code`` input, at 407 ps of slew at SS against
 Liberty's 320 ps (365 at TT, 345 at FF). The inverter stands at 80% of the
 way from the verdict port's BUFx3 to the sticky flop, and on R26's A0
-placement that BUFx3 drives 55 fF of wire to it. Its frozen check passed
+placement that BUFx3 drives 55 fF of wire to it. Its routing check fails
+four M2 end-of-line markers between ``_019233_`` and the ECO's
+``a1_read_word17_inv`` at (345.6, 30.35) um. Its frozen check passed
 once its exception list named the A0 nets whose M1 vias this ECO changes.
 
 The A1 top's clock report fails on the ring clock's port and root input at

@@ -123,7 +123,7 @@ Level             Verdict    Setup, SS  Hold, FF  IR VDD / VSS    Power     Note
 ``tve_slice``     PASS (28)  +17.1 ps   +10.5 ps  0.538 / 0.644%  65.6 mW   as R25
 ``tve_slice_a1``  PASS (29)  +12.5 ps   +10.1 ps  0.538 / 0.644%  65.6 mW   frozen passed
 ``tve_top``       PASS (29)  +26.6 ps   +17.4 ps  0.913 / 1.314%  329.5 mW  coverage 98.5 / 97.9%, mutants 100 / 95%
-``tve_top_a1``    FAIL       n/a        n/a       n/a             n/a       electrical
+``tve_top_a1``    FAIL       n/a        n/a       n/a             n/a       electrical, routing
 ================  =========  =========  ========  ==============  ========  ========================================
 
 The first A1 top run on this build (20:34) failed its frozen check, 8 of 10
@@ -139,7 +139,10 @@ inverter on ``stale_code`` (``verdict_data[193]``), 407 ps at SS against
 Liberty's 320 ps, on 55 fF of wire from the verdict port's BUFx3
 (``output6384``) to the inverter, which the ECO places at 80% of the way to
 the sticky flop. R25's layout passed with the same rule. No fix was made in
-this run.
+this run. Its routing check also fails four M2 end-of-line markers
+(Lef58EolKeepOut three, Lef58SpacingEndOfLine one) between ``_019233_`` and
+the ECO's ``a1_read_word17_inv`` at (345.6, 30.35) um. The run's drc check
+had not ended when this record was last written.
 
 The drc check of each run lists ``own/metal_gaps`` as passed (3 rules ran)
 beside the kit's deck on the fixed fifth of the windows. On the layout of
