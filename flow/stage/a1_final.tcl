@@ -129,6 +129,52 @@ set markers [route_markers $build_dir/reports/6_final_markers.rpt]
 set opens [check_wiring]
 puts "a1: $markers router markers, $opens wiring faults"
 
+# ----------------------------------------------------------------------------
+# Gate
+# ----------------------------------------------------------------------------
+# Pins of the changed nets over a slew or capacitance limit, from the
+# timer's violator list at the corners loaded. A line of that list that
+# does not parse stops the stage.
+proc plain {name} {
+    return [string map {\\ ""} $name]
+}
+
+proc changed_limit_misses {changed report} {
+    set block [ord::get_db_block]
+    set pins {}
+    foreach name [dict keys $changed] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            error "a1: changed net $name is not in the database"
+        }
+        foreach iterm [$net getITerms] {
+            dict set pins [plain "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] [plain $name]
+        }
+        foreach bterm [$net getBTerms] {
+            dict set pins [plain [$bterm getName]] [plain $name]
+        }
+    }
+    report_check_types -max_slew -max_capacitance -violators > $report
+    set misses {}
+    set in [open $report]
+    while {[gets $in line] >= 0} {
+        set line [string trim $line]
+        if {$line eq "" || $line in {"max slew" "max capacitance"} || [regexp {^-+$} $line]
+            || [regexp {^Pin\s+Limit\s+(Slew|Cap)\s+Slack$} $line]} {
+            continue
+        }
+        if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+(-[0-9.]+) \(VIOLATED\)$} $line -> pin slack]} {
+            close $in
+            error "a1: unparsed line in $report: $line"
+        }
+        if {[dict exists $pins $pin]} {
+            lappend misses "$pin ([dict get $pins $pin], slack $slack)"
+        }
+    }
+    close $in
+    return $misses
+}
+
 save_stage 6_final
 write_verilog -remove_cells $filler_cells $build_dir/6_final.v
 write_verilog -include_pwr_gnd $build_dir/6_final_pg.v
@@ -136,9 +182,19 @@ write_sdc $build_dir/6_final.sdc
 
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules -for_timing
 report_stage 6_final
+set misses [changed_limit_misses $changed $build_dir/reports/6_final_limits.txt]
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
 write_spef $build_dir/6_final.spef
 set out [open $build_dir/reports/6_final.txt a]
 puts $out "router_markers $markers"
 puts $out "wiring_faults $opens"
+puts $out "changed_net_limit_misses [llength $misses]"
 close $out
+foreach miss $misses {
+    puts "a1: over its limit: $miss"
+}
+# A failed stage leaves no database, so that make runs it again.
+if {$markers || $opens || [llength $misses]} {
+    file delete -force $build_dir/6_final.odb
+    error "a1: $markers router markers, $opens wiring faults and [llength $misses] changed-net pins over a limit"
+}

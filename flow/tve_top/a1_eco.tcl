@@ -145,24 +145,22 @@ for {set pair 0} {$pair < $pairs} {incr pair} {
 # Sticky bit: next = ~reset & (set | (stale & ~clear)), so that the set,
 # the latest input, passes only its NAND and the AOI into the flop
 gate stale_seen flop {D stale_seen_next} -instance $stale_flop
-# The set gate's two inputs come from the verdict port's BUFx3 buffers at
-# the east edge, about 225 um of wire from the flop. As one wire on M4 each
-# reached 0.45 ns of slew at the gate against Liberty's 0.32 (run R16), and
-# on M6-M7 still 0.33 to 0.35 ns in the flow's extraction. Spare inverters
-# are x1 and each costs 120 to 160 ps on 50 um of wire, so each input passes
-# two of them placed late, at 80 and 90% of the way from the port's buffer
-# to the flop: the buffer drives the long part on M6-M7, and the inverters
-# drive about 25 um each. In the flow's timing at SS (run R18), inverters
-# at a third and two thirds of the way missed setup by 74 ps, at 60 and 80%
-# by 40 ps, and a pair halfway by 14 ps with 0.46 ns of slew after it.
-lassign [centre [[driver_of [lindex [dict get $signals verdict_valid] 0]] getInst]] port_x port_y
+# The set gate's two inputs come from the verdict ports' BUFx3 buffers at
+# the east edge, 200 to 225 um of wire from the flop; verdict_data[193]'s
+# buffer also drives 47 um of wire to its pin. Spare inverters are x1, and
+# one that drives 50 um of wire costs 120 to 160 ps, so each input passes
+# a spare BUFx2 at 45% of the way from its own port buffer to the flop and
+# then two inverters at 80 and 90%: the port buffer and the BUFx2 each
+# drive about 100 um on M6-M7, below the cells' 320 ps slew limit at SS,
+# and the inverters about 25 um each.
 set upper_signals {verdict_valid stale_code}
 foreach signal {verdict_valid stale_code} {
+    lassign [centre [[driver_of [lindex [dict get $signals $signal] 0]] getInst]] port_x port_y
     set input $signal
-    foreach step {1 2} share {0.8 0.9} {
+    foreach step {0 1 2} share {0.45 0.8 0.9} kind {buf inv inv} {
         set at [list [expr {$port_x + ($flop_x - $port_x) * $share}] \
             [expr {$port_y + ($flop_y - $port_y) * $share}]]
-        gate ${signal}_repeat$step inv [list A $input] -anchor $at
+        gate ${signal}_repeat$step $kind [list A $input] -anchor $at
         set input ${signal}_repeat$step
         lappend upper_signals $input
     }
@@ -173,9 +171,12 @@ gate stale_seen_next aoi {A1 stale_set_n A2 stale_kept_n B1 core_reset B2 1}
 
 # Read path into the response word's bit 17. A0's read multiplexer gives
 # the latest input, so the gate goes beside the register that it drives.
+# Both A pins take the inverted bit: a spare's A2 left on its tie-low net
+# keeps an M2 stub beside A1's pin, whose end-of-line spacing leaves the
+# new net no way in.
 gate status_read_n nand {A status_address B stale_seen}
 gate read_taken_n nand {A take B ~write}
-gate read_word17_a1 oai {A1 ~read_word17 A2 0 B1 status_read_n B2 read_taken_n} -anchor loads
+gate read_word17_a1 oai {A1 ~read_word17 A2 ~read_word17 B1 status_read_n B2 read_taken_n} -anchor loads
 connect u_control.u_reg_block.response_word\[17\] D read_word17_a1
 
 # ----------------------------------------------------------------------------
