@@ -22,11 +22,11 @@ layers = ["V0", "M1"]
 # New V1 vias land on the M1 pins that the ECO connects, and the check
 # counts each as a change of M1. The exceptions are the ECO's own nets
 # (a1_*) and those of A0's nets in its list (6_1_patch_nets.txt) whose
-# vias on M1 change, as this check named them on the A1 layout (run R26);
+# vias on M1 change, as this check named them on the A1 layout (run R27);
 # a changed ECO or A0 layout changes the list. The layout XOR below V1
 # (make layout-xor) shows M1 unchanged.
 except = ["a1_*", "_000511_", "_015787_", "_016247_", "_017183_",
-          "_019167_", "_019168_", "_019233_", "_019367_", "_025776_",
+          "_019167_", "_019168_", "_019233_", "_019248_", "_019367_", "_025776_",
           "_025778_", "_025781_", "_025783_", "_025787_", "_025960_",
           "_025968_", "_026639_", "_040975_", "_040980_", "_040985_",
           "_040992_", "_040993_", "_047549_", "_047555_", "_047618_",
