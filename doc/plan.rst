@@ -1079,36 +1079,39 @@ signals through ``tve_control``.
 
 The set term is taken from the verdict port's nets after the port's reset gate,
 so no verdict sets the bit during a core reset. It is formed by one NAND2
-beside the flop at the register block. Its two inputs come from the port's
-BUFx3 buffers at the east edge, about 225 um of wire away, so each passes two
-spare inverters placed at 80% and 90% of the way from the buffer to the flop,
-and the whole way runs on M6-M7. As one wire on M4 each input reached 0.45 ns
-of slew at the gate against Liberty's 0.32 ns (run R16); inverters earlier on
-the path cost more than the core cycle allows, since a spare inverter is x1
-(run R18). The read term adds two gates ahead of the response word register,
-whose input had 100 ps of setup slack in R09 (121 ps against the crossing's
-680 ps limit).
+beside the flop at the register block. Its two inputs come from the ports'
+BUFx3 buffers at the east edge, 200 to 225 um of wire away, and the buffer
+of ``verdict_data[193]`` also drives 47 um of wire to its pin. Each input
+passes a spare BUFx2 at 45% of the way from its own buffer to the flop and
+two spare inverters at 80% and 90%, and the whole way runs on M6-M7. As one
+wire on M4 each input reached 0.45 ns of slew at the gate against Liberty's
+0.32 ns (run R16); inverters earlier on the path cost more than the core
+cycle allows, since a spare inverter is x1 (run R18); and with the two
+inverters alone the BUFx3 of ``verdict_data[193]`` drove about 250 um of
+wire, 410 ps of slew at the first inverter (run R26). The read term adds two
+gates ahead of the response word register, whose input had 100 ps of setup
+slack in R09 (121 ps against the crossing's 680 ps limit).
 
 A0 decodes the clear of REFUSED in one gate whose other three inputs AND to
 ``command_take & command_write & command_address == 8'h01`` (R09). The clear
 of STALE_SEEN takes those three nets with data bit 17, never that gate's
 output, which contains data bit 16, so the clear costs about 3 cells. The read
 term needs a decode of a STATUS read, which is built from A0's nets for the
-address bits and for the take. The cells that the ECO maps in run R18 are
-listed below, 26 against the limit of 30 (``make a1-spares``).
+address bits and for the take. The cells that the ECO maps in run R27 are
+listed below, 25 against the limit of 30 (``make a1-spares``).
 
 ==========================================  =====  ================================================
 Function                                    Cells  Gates
 ==========================================  =====  ================================================
-command address equal to 8'h01              7      3 NOR2, NAND2, 3 inverters
+command address equal to 8'h01              4      3 NOR2, NAND2
 command data bit 17 at the read pointer     2      2 OAI22
 clear, from A0's nets and data bit 17        3      NAND2, AOI22, NOR2
-set, beside the flop                        2      NAND2, inverter
-repeaters on the two set inputs             4      two inverters on each input
-next value with core reset                  3      inverter, OAI22, AOI22
+set, beside the flop                        1      NAND2
+repeaters on the two set inputs             6      a BUFx2 and two inverters on each input
+next value with core reset                  4      2 inverters, NAND2, AOI22
 read term into response word bit 17         4      2 NAND2, inverter, OAI22
 ``u_spare_regs0.u_flop_0``                  1      SDFHx1
-total                                       26
+total                                       25
 ==========================================  =====  ================================================
 
 14.3 Spare cells and layers
