@@ -263,8 +263,9 @@ A1 layout compare              cells, pins, supplies and unchanged nets of A1 ag
 =============================  ==========================================================  ===================
 
 The results of the checks of both steppings on the last layouts are given
-in ``runs/R26_clock_slew_and_metal_gaps.rst``, section 3, and those of the A1 checks
-also in section 6 below.
+in ``runs/R26_clock_slew_and_metal_gaps.rst``, section 3, those of the A1
+top in ``runs/R27_a1_top_set_path_buffers.rst``, section 3, and those of the
+A1 checks also in section 6 below.
 
 6 Stepping A1
 =============
@@ -412,39 +413,35 @@ sign-off's slack check.
 6.7 Results and open items
 --------------------------
 
-Run R26 (``runs/R26_clock_slew_and_metal_gaps.rst``) rebuilt both tops on
-the A0 and A1 slices of R25's sources, ran the own checks of both steppings
-on them and signed the levels off on that build. The timing figures below
-are the project's own timer runs (``make a1-timing``) on R26's layouts,
-worst slack over the level and, in the last column, through the ECO's nets.
+Run R26 (``runs/R26_clock_slew_and_metal_gaps.rst``) built the A1 slice,
+and run R27 (``runs/R27_a1_top_set_path_buffers.rst``) rebuilt the A1 top
+with its present ECO in the same build folder, ran the A1 own checks on
+those layouts and signed both A1 levels off in the A1 tree of commit
+ade5de2. The timing figures below are the project's own timer runs
+(``make a1-timing``) on R27's build, worst slack over the level and, in the
+second row, through the ECO's nets.
 
 ==================================  ==================  ==================
 Figure                              A1 slice            A1 top
 ==================================  ==================  ==================
-setup at SS, func (TNS)             +5.6 ps (0)         +19.1 ps (0)
-setup of the ECO's own path, SS     +62.2 ps            +31.4 ps
-setup at SS, shift                  +9,325.6 ps         +66.1 ps
+setup at SS, func (TNS)             +5.6 ps (0)         +19.2 ps (0)
+setup of the ECO's own path, SS     +62.2 ps            +43.8 ps
+setup at SS, shift                  +9,325.6 ps         +63.0 ps
 hold at FF, func / shift            +10.0 / +10.0 ps    +17.5 / +17.5 ps
-spare cells used, limit 30          21                  23
+spare cells used, limit 30          21                  25
 layout XOR below V1                 empty               empty
 A1 layout compare                   pass                pass
-scan shift, X check, equivalence    pass                pass
+scan shift, X check, equivalence    pass (R26)          pass
 flat timing, SS setup / FF hold     +5.6 / +10.9 ps     (whole block)
 clock report                        pass                fails (see below)
-sign-off                            PASS                FAIL (electrical, routing)
+sign-off                            PASS (29 passed)    PASS (30 passed)
 ==================================  ==================  ==================
 
-On the same build ``tve_slice_a1`` gives SIGNOFF PASS (29 passed) with +12.5 ps
-of setup at SS and +10.1 ps of hold at FF. ``tve_top_a1`` is not signed off:
-its run's electrical check fails one pin in every mode and corner, the
-input of ``u_spare_grid[43].u_group.u_inv_1``, the first spare inverter on
-the sticky bit's ``stale_code`` input, at 407 ps of slew at SS against
-Liberty's 320 ps (365 at TT, 345 at FF). The inverter stands at 80% of the
-way from the verdict port's BUFx3 to the sticky flop, and on R26's A0
-placement that BUFx3 drives 55 fF of wire to it. Its routing check fails
-four M2 end-of-line markers between ``_019233_`` and the ECO's
-``a1_read_word17_inv`` at (345.6, 30.35) um. Its frozen check passed
-once its exception list named the A0 nets whose M1 vias this ECO changes.
+The A1 slice's scan shift and X checks were last run in R26 on the same
+layout (its DEF and views are unchanged in R27); its equivalence was run
+again in R27. Sign-off gives the A1 slice +12.5 ps of setup at SS and
++10.1 ps of hold at FF, and the A1 top +26.6 ps of setup at SS and +17.4
+ps of hold at FF, both with SIGNOFF PASS.
 
 The A1 top's clock report fails on the ring clock's port and root input at
 SS only, as A0's does (README, known issues): 74.1 and 76.7 ps. Its core
@@ -452,14 +449,19 @@ tree reads 54.6, 38.5 and 35.3 ps at SS, TT and FF, on sign-off's
 extraction. The routing session surrounds each held net that has a
 wider rule with blockages as wide as the rule's extra spacing, removed
 before the marker check, so that the ECO's wires keep the clock nets'
-spacing.
+spacing. The ECO's last stage (``flow/stage/a1_final.tcl``) stops where a
+router marker, a wiring fault or a pin of a changed net over its slew or
+capacitance limit remains.
 
-The set path of the sticky bit repeats each input with two spare inverters
-late on the way from the verdict port's buffers, routed on M6-M7 (runs R16
-and R18). The next state is formed as ``~reset & (set | (stale & ~clear))``,
-so that the set passes only its NAND and the AOI into the flop, and the
-path reads +31.4 ps at SS in the own timer on R26's layout. The STATUS bit
-17 read gate is placed beside the register that it drives.
+The set path of the sticky bit repeats each input with a spare BUFx2 at
+45% of the way from its own port buffer and two spare inverters at 80% and
+90%, routed on M6-M7 (``doc/plan.rst`` section 14.2). The next state is
+formed as ``~reset & (set | (stale & ~clear))``, so that the set passes only
+its NAND and the AOI into the flop. The worst input slew on the path is
+200.7 ps at SS (``u_spare_grid[43].u_group.u_inv_1/A``, Liberty's limit 320
+ps; sign-off's electrical check, R27). The STATUS bit 17 read gate is placed
+beside the register that it drives, and takes the inverted bit on both of
+its OAI22's A pins.
 
 The unit tests of ``make a1-unit`` (verdict unit, register block and
 control, each PASS), the bad-input cases of the layout compare and spare

@@ -52,3 +52,7 @@ R26,tve_slice_a1,258376b,signoff,12.5,0,10.1,0,0,25605,56886,SIGNOFF PASS tve_sl
 R26,tve_top,d4bae02,signoff,26.6,0,17.4,0,0,162587,54860,SIGNOFF PASS tve_top (29; lock PASS); abstract with the slice's overhangs; repeaters on one trunk net; ring pin apart with 3x spacing; hold repaired to 15 ps; clock report fails only the ring port and root at SS (74.1 and 76.7 ps)
 R26,tve_top_a1,d4bae02,signoff,n/a,n/a,n/a,n/a,n/a,162587,n/a,first A1 top run stopped after its frozen check failed (8 of 10): the ECO now changes M1 vias of four other A0 nets of its list; frozen.except updated (202326b) and the run started again
 R26,tve_top_a1,d4bae02,signoff,n/a,n/a,n/a,0,n/a,162587,n/a,second A1 top run with the frozen list of 202326b: frozen passes; electrical fails u_spare_grid[43].u_group.u_inv_1/A at 407 ps SS (Liberty 320) on 55 fF from the verdict port BUFx3; not signed off
+R27,tve_top_a1,0e21b4d,final,18.9,0,8.4,n/a,0,162587,68045,A1 top ECO with a BUFx2 ahead of each set input's inverter pair and the read OAI22 off its tie net: 0 router markers and 0 changed-net pins over a limit in the flow's final stage (the first ECO of this build stopped there on 3 M2 markers)
+R27,tve_top_a1,ade5de2,signoff,26.6,0,17.4,0,0,162587,54887,first A1 top run: 27 passed with electrical (worst 200.7 ps SS at u_spare_grid[43].u_group.u_inv_1/A) routing and frozen; power ir and levels errors for want of the A1 slice's report in the rebuilt A1 tree
+R27,tve_slice_a1,ade5de2,signoff,12.5,0,10.1,0,0,25605,56886,SIGNOFF PASS tve_slice_a1 (29; lock PASS; frozen passed); layout as R26
+R27,tve_top_a1,ade5de2,signoff,26.6,0,17.4,0,0,162587,54887,SIGNOFF PASS tve_top_a1 (30; lock PASS; frozen passed; levels reads the A1 slice's PASS); IR 0.913/1.314%; power 329.5 mW; run after the A1 slice alone

@@ -48,16 +48,16 @@ tve_top,wire_length_um,664642
 tve_top_a1,bench_latency_cycles,148
 tve_top_a1,bench_revocation_worst_cycles,3
 tve_top_a1,bench_tokens_per_kcycle,1000
-tve_top_a1,cell_area_um2,10721.1
+tve_top_a1,cell_area_um2,10754.4
 tve_top_a1,core_area_um2,108237
 tve_top_a1,die_area_um2,162587
 tve_top_a1,excepted_endpoints,928
 tve_top_a1,exceptions,9
-tve_top_a1,hold_slack_ns,0.011323
+tve_top_a1,hold_slack_ns,0.017378
 tve_top_a1,max_delays_ns,0.68
 tve_top_a1,period_ns,0.68
-tve_top_a1,power_mw,329.743
-tve_top_a1,setup_slack_ns,0.011349
+tve_top_a1,power_mw,329.527
+tve_top_a1,setup_slack_ns,0.026566
 tve_top_a1,synth_cells,54887
 tve_top_a1,timed_endpoints,63146
-tve_top_a1,wire_length_um,665098
+tve_top_a1,wire_length_um,665376
